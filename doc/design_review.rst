@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+reviewers who worked concrete cases through it. Every finding DR-1 to DR-13 was
+fixed in the plan before the RTL was written. Cases C1 and C2 were found later
+and changed the egress. The rules that came out of each fix are stated in the
+specification and the interface specification. Testbench runs are named as
+``test=NAME`` runs of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With the spine registers dropped for the centre tiles only, a hit in
+       lane 10 of batch b (query 12b-1) and a hit in lane 5 of batch b+2 (query
+       12b+18) reach the collector together. The lower lane wins, so the later
+       query is flipped. A lone hit is also paired with the wrong batch.
+     - serious
+     - A spine register is dropped for every tile or for none, so every lane
+       has the same hit latency.
+     - ``test=hits`` (two hits in adjacent batches, high lane first), and the
+       collector's assertion that at most six batches follow a hit
+   * - DR-2
+     - The load window was counted at the sequencer and left out the load-path
+       latency. With a 3-cycle path and a gap of 8, the next load reaches the
+       held group two cycles before the last read, and back-to-back
+       192-pattern decodes settle at 50 cycles a codeword.
+     - moderate
+     - The window is counted at the tile pins, and the sequencer releases the
+       held group from the generator's last batch and the fixed latencies.
+     - ``test=workload``, which reports the core cycles a codeword
+   * - DR-3
+     - A rank table could be reused before its codeword's egress had read it.
+       At a cap of 3,072, codeword 0 hits at query 3,000 while codeword 2
+       rewrites its table, so the wrong bits are flipped under a normal count.
+       Egress back-pressure at a cap of 192 does the same.
+     - serious
+     - A rank table belongs to its codeword until the egress has read the
+       hit's positions, and the rank stage waits for a free table.
+     - ``test=long``, freely and with ``m_axis_tready`` held low
+   * - DR-4
+     - A fabric reset after beat 12 of a column packet leaves the active code
+       half new and half old, and every later decode is silently wrong. An
+       abort inside a read-modify-write also corrupts the other codes' fields.
+     - serious
+     - Each code has a written bit, cleared at the first column write of a
+       packet and by a core reset, and set when the packet ends correctly.
+       Registers change only at the end of a correct packet. A read-modify-write
+       always completes. A codeword on a code that is not written returns its
+       hard decision with the abandon flag set and a count of 0.
+     - ``test=config``, ``test=core_reset`` and ``test=fabric_reset``
+   * - DR-5
+     - A core reset while beat 1 of a result waits on ``m_axis_tready`` drops
+       ``m_axis_tvalid`` before its handshake, and the receiver merges two
+       results.
+     - serious
+     - The egress FIFO carries whole results, and the fabric-side output stage
+       finishes a result it has started. Only the fabric reset clears it.
+     - ``test=core_reset``, with the stream checks on both ports
+   * - DR-6
+     - A fabric reset alone at beat 6 of a configuration packet, with the
+       sender not reset, makes beat 7 parse as a header that overwrites the
+       configuration.
+     - serious
+     - ``fabric_rst_n`` is the ARESETn shared by both stream partners, so the
+       first beat after it starts a packet. After a core reset alone the fabric
+       side drops the rest of the packet that the reset cut.
+     - ``test=core_reset`` and ``test=fabric_reset``, each with a transfer in
+       the first cycle after the reset
+   * - DR-7
+     - A single run stepper is held by the previous test until 26 cycles before
+       the next test starts. At one run a cycle batch 5 starves and a codeword
+       takes about 86 cycles instead of 48.
+     - serious
+     - The runs of the first 192 patterns and the six batches after them come
+       from a constant table. Later runs come from steppers through a queue
+       sized from the reference model.
+     - runs/generator_sizing.txt (runs a batch and queue occupancy from the
+       model), ``test=workload``, and the generator's assertion that every
+       batch before the cap has all its runs
+   * - DR-8
+     - A tile with a predecoded read address holds about 2,405 flip-flops, so
+       two chains exceed 1,200 flip-flops each.
+     - moderate
+     - A tile has as many chains as the limit needs (three).
+     - scripts/check_floorplan.tcl (chain count and lengths). The scan shift
+       simulation is due in the next pass.
+   * - DR-9
+     - At 16 tiles the first batch (queries 1 to 16) spans 14 runs, more than
+       an expander sized for twelve can take.
+     - moderate
+     - The expander takes up to ``TILES`` runs.
+     - runs/generator_sizing.txt (the model at 12 and 16 tiles, widest batch
+       14 runs). An RTL simulation at both tile counts is due in the next
+       pass.
+   * - DR-10
+     - Configuration registers cleared to 0 by a core reset give n = 0 and a
+       cap of 0, so the generator has nothing to issue and the decode never
+       closes.
+     - moderate
+     - The registers reset to in-range values and every code is marked not
+       written.
+     - ``test=core_reset`` and ``test=both_resets``
+   * - DR-11
+     - Six 67 um tiles take 402 um of a 430 um top width, leaving 28 um for
+       five channels and two margins.
+     - moderate
+     - The top outline is derived from the tile width, the channels and the
+       margins.
+     - scripts/check_floorplan.tcl (outline, aspect, channels, margins)
+   * - DR-12
+     - With the load held before group 15, a 37,000-cell tile gives 7 tiles and
+       every codeword stalls at least 4 cycles.
+     - moderate
+     - The hold moves to group 8, the highest group that any query reads. This
+       widens the window to 39 cycles. With the latencies of the RTL the rate
+       of 48 cycles holds from 12 tiles up, set by the turn of the rank tables
+       (the specification, Schedule).
+     - The Schedule section of the specification, and ``test=workload`` at
+       the chosen ``TILES``
+   * - DR-13
+     - A bottom-up count of about 12,300 cells a tile takes ``TILES`` to 16 and
+       the total to about 252,000, 13% short, in a two-rows-of-eight floorplan
+       that the plan did not cover.
+     - moderate
+     - ``TILES`` is a parameter of the RTL, testbench, floorplan and pin
+       placement, and the planned size is corrected if the total is still off.
+     - Due in the next pass (the first synthesis of both levels, recorded in
+       runs/).
+   * - C1
+     - After a core reset cut several codewords in flight, the SoC could not
+       tell which of its codewords had produced the results that followed, and
+       paired them wrongly.
+     - serious
+     - A 16-bit codeword number, counted in the fabric domain and cleared only
+       by the fabric reset, is returned in beat 2 of every result.
+     - ``test=core_reset``, which matches results by number
+   * - C2
+     - The output stage read its result from the egress FIFO in place, so the
+       read end could be cleared only after the held result had left. By then
+       the core had written a result produced after the reset, and that late
+       clear dropped it.
+     - serious
+     - A fabric-side output register holds a whole result, so both FIFO ends
+       are cleared during the reset while the held result is still finished.
+     - ``test=core_reset`` (result 10 held while 11 to 13 are in flight, then
+       results 10 and 14 only)
