@@ -1,0 +1,127 @@
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := build
+
+include tools/tools.mk
+include flow/platform.mk
+
+.PHONY: all tile top FORCE
+FORCE:
+
+ifndef LEVEL
+
+all: top
+
+tile:
+	$(MAKE) LEVEL=orbg_tile place views
+
+top: tile
+	$(MAKE) LEVEL=orbg_top place
+
+synth-% floorplan-% scan-% pdn-% place-% views-% check-% paths-% early-%:
+	$(MAKE) LEVEL=orbg_$* $(firstword $(subst -, ,$@))
+
+else
+
+include flow/$(LEVEL).mk
+DIR := $(BUILD)/$(LEVEL)
+DESIGN_JSON := designs/$(LEVEL).json
+ifeq ($(wildcard $(DESIGN_JSON)),)
+$(error $(DESIGN_JSON) is missing)
+endif
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+
+export DESIGN := $(LEVEL)
+export STAGE_DIR := $(DIR)
+export SIGNOFF_SDC_DIR := /opt/signoff
+export PLATFORM_DIR TECH_LEF SC_LEFS SLOW_LIBS MACRO_LEFS MACRO_LIBS DONT_USE_CELLS TAP_CELL THREADS
+export RTL_FILES SDC_FILE BLACKBOXES SYNTH_EFFORT
+export CORE_UTILIZATION PLACE_GROWTH CORE_MARGIN PIN_LAYER SIGNAL_LAYERS CLOCK_LAYERS
+export DIE_ASPECT DIE_MARGIN_X DIE_MARGIN_Y TILE_CHANNEL MACRO_HALO SRAM_GAP SRAM_STACK_GAP SLOT_PREFIX SLOT_WIDTH
+export SCAN_CHAINS SCAN_SYNC_FIRST PLACE_DENSITY PLACE_SEED
+export SYNTH_LIBS := $(SLOW_LIBS)
+export LIBS := $(SLOW_LIBS)
+
+.PHONY: synth floorplan scan pdn place views check paths early
+synth: $(DIR)/1_synth.v
+floorplan: $(DIR)/2_floorplan.odb
+scan: $(DIR)/3_scan.odb
+pdn: $(DIR)/4_pdn.odb
+place: $(DIR)/5_place.odb
+views: $(DIR)/$(LEVEL).lef
+
+# content stamps
+# A stage depends on the hash of its input files and settings, which is rewritten only when it changes,
+# so a stage is redone after a change of content and never after a bare change of date.
+define stamp
+	@mkdir -p $(DIR)
+	@{ sha256sum $(1); printf '%s\n' $(foreach name,$(2),'$(name)=$($(name))') '$(TOOL_VERSIONS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+LAYOUT_INPUTS := flow/load.tcl $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(SLOW_LIBS) $(MACRO_LIBS) $(SDC_FILE)
+LAYOUT_SETTINGS := DONT_USE_CELLS THREADS
+
+# synthesis
+$(DIR)/1_synth.inputs: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) $(SLOW_LIBS) $(MACRO_LIBS),RTL_FILES BLACKBOXES DONT_USE_CELLS SYNTH_EFFORT THREADS)
+
+$(DIR)/1_synth.v: $(DIR)/1_synth.inputs
+	$(RUN_SYNTH) > $(DIR)/1_synth.log 2>&1 || { tail -20 $(DIR)/1_synth.log; exit 1; }
+
+# floorplan
+$(DIR)/2_floorplan.inputs: $(DIR)/1_synth.v FORCE
+	$(call stamp,$< $(FLOORPLAN_SCRIPT) $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS) CORE_UTILIZATION PLACE_GROWTH CORE_MARGIN PIN_LAYER DIE_ASPECT DIE_MARGIN_X DIE_MARGIN_Y TILE_CHANNEL MACRO_HALO SRAM_GAP SRAM_STACK_GAP SLOT_PREFIX SLOT_WIDTH)
+
+$(DIR)/2_floorplan.odb: $(DIR)/2_floorplan.inputs
+	$(RUN_PNR) -log $(DIR)/2_floorplan.log $(FLOORPLAN_SCRIPT) > /dev/null
+
+# scan flop swap
+$(DIR)/3_scan.inputs: $(DIR)/2_floorplan.odb FORCE
+	$(call stamp,$< flow/scan.tcl $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS))
+
+$(DIR)/3_scan.odb: $(DIR)/3_scan.inputs
+	INPUT_DB=$(DIR)/2_floorplan.odb $(RUN_PNR) -log $(DIR)/3_scan.log flow/scan.tcl > /dev/null
+
+# power grid
+$(DIR)/4_pdn.inputs: $(DIR)/3_scan.odb FORCE
+	$(call stamp,$< $(PDN_SCRIPT) $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS))
+
+$(DIR)/4_pdn.odb: $(DIR)/4_pdn.inputs
+	INPUT_DB=$(DIR)/3_scan.odb $(RUN_PNR) -log $(DIR)/4_pdn.log $(PDN_SCRIPT) > /dev/null
+
+# placement
+$(DIR)/5_place.inputs: $(DIR)/4_pdn.odb FORCE
+	$(call stamp,$< flow/place.tcl flow/stitch.tcl $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS) SIGNAL_LAYERS CLOCK_LAYERS SCAN_CHAINS SCAN_SYNC_FIRST PLACE_DENSITY PLACE_SEED PLACE_THREADS)
+
+$(DIR)/5_place.odb: $(DIR)/5_place.inputs
+	INPUT_DB=$(DIR)/4_pdn.odb $(RUN_PNR_PLACE) -log $(DIR)/5_place.log flow/place.tcl > /dev/null
+
+# abstract and timing views of a hardened block, one session a corner
+# The views are timed without the port drivers, which write_timing_model would count into every arc.
+$(DIR)/6_views.inputs: $(DIR)/5_place.odb FORCE
+	$(call stamp,$< flow/views.tcl $(LAYOUT_INPUTS) $(TYPICAL_LIBS) $(FAST_LIBS),$(LAYOUT_SETTINGS))
+
+$(DIR)/$(LEVEL).lef: $(DIR)/6_views.inputs
+	grep -v set_driving_cell $(SDC_FILE) > $(DIR)/6_views.sdc
+	for corner in slow typical fast; do \
+	  case $$corner in slow) libs="$(SLOW_LIBS)";; typical) libs="$(TYPICAL_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
+	  INPUT_DB=$(DIR)/5_place.odb SDC_FILE=$(DIR)/6_views.sdc VIEW_CORNER=$$corner LIBS="$$libs" \
+	    $(RUN_PNR) -log $(DIR)/6_views_$$corner.log flow/views.tcl > /dev/null || exit 1; \
+	done
+
+# floorplan and scan targets, and the named paths, on the placed design
+CHECK_DB ?= $(DIR)/5_place.odb
+
+check: $(CHECK_DB)
+	INPUT_DB=$(CHECK_DB) $(RUN_PNR) -log $(DIR)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null || { grep -E '^(PASS|FAIL)' $(DIR)/check_floorplan.log; exit 1; }
+	@grep -E '^(PASS|FAIL)|^ ' $(DIR)/check_floorplan.log
+
+paths: $(CHECK_DB)
+	INPUT_DB=$(CHECK_DB) $(RUN_PNR) -log $(DIR)/paths.log scripts/report_paths.tcl > /dev/null
+	@cat $(DIR)/paths.txt
+
+# constraints and taps of the placed design, before routing
+early: $(DIR)/5_place.odb
+	signoff run signoff/$(LEVEL).toml --early $(DIR)/5_place.def
+
+endif

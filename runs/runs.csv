@@ -1,0 +1,9 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,utilization_pct,slvt_pct,record
+001a,orbg_tile,place,36.8,0.0,28.6,,,1938,,61,,001-tile-first-placement.rst
+001b,orbg_tile,place,49.9,0.0,28.2,,,1935,10497,64,3.0,001-tile-first-placement.rst
+001c,orbg_tile,place,37.2,0.0,35.7,,,1934,10450,63.5,0.4,001-tile-first-placement.rst
+002a,orbg_top,place,-739.9,-187703.7,29.6,,,63918,65971,52,9.2,002-top-first-placement.rst
+002b,orbg_top,place,19.7,0.0,32.4,,,62601,57480,51,4.0,002-top-first-placement.rst
+002c,orbg_top,place,31.8,0.0,31.7,,,62755,55311,51.4,4.6,002-top-first-placement.rst
+002d,orbg_top,place,22.9,0.0,35.2,,,62667,56845,51.3,5.0,002-top-first-placement.rst
+002e,orbg_top,place,25.4,0.0,33.4,,,62877,56095,51,3.7,002-top-first-placement.rst
