@@ -28,15 +28,13 @@ module orbg_generator
   input  logic                    codeword_done
 );
 
-  localparam int SLOTS = window_slots(TILES);
   localparam int BATCHES = table_batches(TILES);
-  localparam int WRITES = 6;
 
   typedef enum logic [2:0] {
     IDLE,
     RUN,
     WAIT,
-    REPLAY_RUN,
+    REPLAY_LOAD,
     REPLAY_HOLD
   } state_t;
 
@@ -45,128 +43,66 @@ module orbg_generator
   logic [1:0]  context_id;
   logic [7:0]  code_length;
   logic [8:0]  batch;
+  logic [8:0]  ahead;
   logic [11:0] remaining;
-  logic [5:0]  next_base;
-  logic [8:0]  replay_target;
-  logic        popped;
-  logic        from_queue;
-  logic        from_queue_covered;
-
-  // run supply
-  logic                               restart;
-  logic [2:0]                         write_count;
-  logic [WRITES-1:0][RUN_W+5:0]       write_runs;
-  logic                               stream_done;
-  logic                               take;
-  logic [SLOTS-1:0][SLOT_W-1:0]       queue_window;
-  logic                               covered;
-  logic [5:0]                         queue_free;
-
-  orbg_gen_stepper #(
-    .TILES(TILES),
-    .WRITES(WRITES)
-  ) u_stepper (
-    .core_clk(core_clk),
-    .rst_n(rst_n),
-    .restart(restart),
-    .queue_free(queue_free),
-    .write_count(write_count),
-    .write_runs(write_runs),
-    .done(stream_done)
-  );
-
-  orbg_gen_queue #(
-    .TILES(TILES),
-    .SLOTS(SLOTS),
-    .WRITES(WRITES)
-  ) u_queue (
-    .core_clk(core_clk),
-    .rst_n(rst_n),
-    .clear(restart),
-    .write_count(write_count),
-    .write_runs(write_runs),
-    .stream_done(stream_done),
-    .base(next_base),
-    .take(take),
-    .window(queue_window),
-    .covered(covered),
-    .free(queue_free)
-  );
-
-  // next batch: table frame or queue window
-  logic [8:0]                   load_batch;
-  logic [4:0]                   table_index;
-  logic [SLOTS-1:0][SLOT_W-1:0] table_window;
-  logic [CARRY_W-1:0]           table_carry;
-  logic                         load_from_table;
-  logic                         load;
-  logic                         issue;
-  logic                         advance;
-  logic                         last_batch;
-
-  orbg_gen_table #(
-    .TILES(TILES),
-    .SLOTS(SLOTS),
-    .BATCHES(BATCHES)
-  ) u_table (
-    .batch(table_index),
-    .window(table_window),
-    .carry(table_carry)
-  );
+  logic        last_batch;
+  logic        issue;
 
   assign last_batch = remaining <= 12'(TILES);
   assign issue = (state == RUN) && !halt;
-  assign advance = (state == RUN && !halt && !last_batch) || (state == REPLAY_RUN && batch != replay_target);
 
-  // a replay of a table batch jumps straight to it; later batches are run again from batch 0
-  always_comb begin
-    if (state == IDLE) begin
-      load_batch = 9'd0;
-    end else if (state == WAIT) begin
-      load_batch = (replay_batch < 9'(BATCHES)) ? replay_batch : 9'd0;
-    end else begin
-      load_batch = batch + 9'd1;
+  // patterns of the batch, and the largest ranks of the next one
+  logic [TILES-1:0][5:0]          enable;
+  logic [TILES-1:0][6*RANK_W-1:0] rank;
+  logic [TILES-1:0][RANK_W-1:0]   ahead_largest;
+
+  orbg_gen_table #(
+    .TILES(TILES),
+    .BATCHES(BATCHES)
+  ) u_table (
+    .batch(batch),
+    .ahead(ahead),
+    .enable(enable),
+    .rank(rank),
+    .ahead_largest(ahead_largest)
+  );
+
+  // largest ranks of the batch in the counter, registered from the look-ahead counter
+  logic [TILES-1:0][RANK_W-1:0] largest;
+
+  always_ff @(posedge core_clk) begin
+    largest <= ahead_largest;
+  end
+
+  // output register
+  for (genvar lane = 0; lane < TILES; lane++) begin : g_lane
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        gen_valid[lane] <= 1'b0;
+      end else begin
+        gen_valid[lane] <= issue && (remaining > 12'(lane)) && ({2'd0, largest[lane]} < code_length);
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      gen_enable[lane] <= enable[lane];
+      for (int port = 0; port < 6; port++) begin
+        gen_rank[lane][7*port +: RANK_W] <= rank[lane][RANK_W*port +: RANK_W];
+      end
+    end
+
+    // ranks stay below 64, so the top bit of each port needs no register
+    for (genvar port = 0; port < 6; port++) begin : g_port
+      assign gen_rank[lane][7*port+6] = 1'b0;
     end
   end
 
-  assign table_index = 5'(load_batch);
-  assign load_from_table = load_batch < 9'(BATCHES);
-  assign load = (state == IDLE) || (state == WAIT && replay_request) || advance;
-  assign take = advance && !load_from_table;
-
-  orbg_gen_expander #(
-    .TILES(TILES),
-    .SLOTS(SLOTS)
-  ) u_expander (
-    .core_clk(core_clk),
-    .rst_n(rst_n),
-    .load(load),
-    .load_window(load_from_table ? table_window : queue_window),
-    .load_table_carry(load_from_table),
-    .table_carry(table_carry),
-    .issue(issue),
-    .remaining(remaining),
-    .code_length(code_length),
-    .lane_valid(gen_valid),
-    .lane_enable(gen_enable),
-    .lane_rank(gen_rank)
-  );
-
-  // a stepper restart is needed only after queue runs were used
-  assign restart = popped && ((state == WAIT && codeword_done) || (state == WAIT && replay_request && replay_batch >= 9'(BATCHES)));
-
+  // codeword control
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       state <= IDLE;
-      popped <= 1'b0;
       gen_release <= 1'b1;
     end else begin
-      if (take) begin
-        popped <= 1'b1;
-      end
-      if (restart) begin
-        popped <= 1'b0;
-      end
       case (state)
         IDLE: begin
           if (test_start) begin
@@ -184,13 +120,11 @@ module orbg_generator
           if (codeword_done) begin
             state <= IDLE;
           end else if (replay_request) begin
-            state <= REPLAY_RUN;
+            state <= REPLAY_LOAD;
           end
         end
-        REPLAY_RUN: begin
-          if (batch == replay_target) begin
-            state <= REPLAY_HOLD;
-          end
+        REPLAY_LOAD: begin
+          state <= REPLAY_HOLD;
         end
         default: begin
           state <= WAIT;
@@ -200,31 +134,33 @@ module orbg_generator
   end
 
   // batch counters
+  // The look-ahead counter is cleared as a codeword ends, so that the largest ranks of batch 0 are in
+  // place for a start in the first idle cycle.
   always_ff @(posedge core_clk) begin
     if (state == IDLE) begin
       batch <= 9'd0;
-      next_base <= 6'(TILES);
       remaining <= test_cap;
     end else if (state == WAIT && replay_request) begin
-      batch <= load_batch;
-      next_base <= 6'((32'(load_batch) + 1) * TILES);
-      replay_target <= replay_batch;
-    end else if (advance) begin
+      batch <= replay_batch;
+    end else if (issue) begin
       batch <= batch + 9'd1;
-      next_base <= next_base + 6'(TILES);
       remaining <= remaining - 12'(TILES);
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (load) begin
-      from_queue <= !load_from_table;
-      from_queue_covered <= covered;
+    if (!rst_n || (state == WAIT && codeword_done)) begin
+      ahead <= 9'd0;
+    end else if (state == IDLE) begin
+      ahead <= {8'd0, test_start};
+    end else if (issue) begin
+      ahead <= ahead + 9'd1;
     end
   end
 
+  // codeword values, taken in every idle cycle so that the start cycle's values stay
   always_ff @(posedge core_clk) begin
-    if (state == IDLE && test_start) begin
+    if (state == IDLE) begin
       context_id <= test_context;
       code_length <= test_n;
       gen_syndrome <= test_syndrome;
@@ -249,11 +185,47 @@ module orbg_generator
   assign gen_busy = state != IDLE;
   assign replay_capture = state == REPLAY_HOLD;
 
-  // every batch of a running codeword up to the cap gets all its runs
+  // every batch up to the cap leaves, one a cycle from batch 0, unless a halt stops the codeword
+  logic       follow;
+  logic [8:0] follow_index;
+
   always_ff @(posedge core_clk) begin
-    if (rst_n && (state == RUN || state == REPLAY_RUN) && from_queue) begin
-      assert (from_queue_covered)
-        else $error("batch %0d issued without all of its runs", batch);
+    if (!rst_n) begin
+      follow <= 1'b0;
+    end else begin
+      follow <= gen_batch_valid && !gen_batch_last && !halt;
+    end
+    follow_index <= gen_batch_index + 9'd1;
+  end
+
+  // a batch before the last is full: a lane is off only where its own largest rank is n or above
+  logic [TILES-1:0] full_valid;
+
+  always_comb begin
+    for (int lane = 0; lane < TILES; lane++) begin
+      logic [6:0] top;
+      top = 7'd0;
+      for (int port = 0; port < 6; port++) begin
+        if (gen_enable[lane][port]) begin
+          top = gen_rank[lane][7*port +: 7];
+        end
+      end
+      full_valid[lane] = {1'b0, top} < code_length;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rst_n && follow) begin
+      assert (gen_batch_valid && gen_batch_index == follow_index)
+        else $error("batch %0d not followed by the next batch", follow_index - 9'd1);
+    end
+    if (rst_n && gen_batch_valid && !follow) begin
+      assert (gen_batch_index == 9'd0)
+        else $error("codeword begins at batch %0d", gen_batch_index);
+    end
+    if (rst_n && gen_batch_valid && !gen_batch_last) begin
+      assert (gen_valid == full_valid)
+        else $error("batch %0d lanes %b, expected %b", gen_batch_index, gen_valid, full_valid);
     end
   end
 

@@ -56,9 +56,9 @@ module orbg_hit_collector #(
 
   // start of a codeword, registered; its first hits come back six cycles after its first batch
   logic        start_q;
-  logic [1:0]  start_context;
-  logic [11:0] start_cap;
-  logic        start_written;
+  logic [1:0]  current_context;
+  logic [11:0] cap;
+  logic        written;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -70,17 +70,15 @@ module orbg_hit_collector #(
 
   always_ff @(posedge core_clk) begin
     if (test_start) begin
-      start_context <= test_context;
-      start_cap <= test_cap;
-      start_written <= test_written;
+      current_context <= test_context;
+      cap <= test_cap;
+      written <= test_written;
     end
   end
 
   // codeword state
   logic        active;
   logic        capture_pending;
-  logic [1:0]  current_context;
-  logic [11:0] cap;
   logic        mine;
   logic        abandon;
 
@@ -101,6 +99,9 @@ module orbg_hit_collector #(
   end
 
   logic [LANE_W-1:0] hit_lane;
+  logic              capture;
+
+  assign capture = replay_capture && capture_pending;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -111,8 +112,8 @@ module orbg_hit_collector #(
     end else begin
       replay_request <= 1'b0;
       if (start_q) begin
-        active <= start_written;
-        result_valid <= !start_written;
+        active <= written;
+        result_valid <= !written;
       end else if (halt) begin
         active <= 1'b0;
         capture_pending <= 1'b1;
@@ -121,7 +122,7 @@ module orbg_hit_collector #(
         active <= 1'b0;
         result_valid <= 1'b1;
       end
-      if (replay_capture && capture_pending) begin
+      if (capture) begin
         capture_pending <= 1'b0;
         result_valid <= 1'b1;
       end
@@ -133,11 +134,12 @@ module orbg_hit_collector #(
 
   assign codeword_done = result_valid && result_ready;
 
+  // result
+  // The count of a hit is formed when the replayed batch is captured, from the batch and lane that the
+  // halt registered, so that it is not on the path from the hit register.
   always_ff @(posedge core_clk) begin
     if (start_q) begin
-      current_context <= start_context;
-      cap <= start_cap;
-      result_context <= start_context;
+      result_context <= current_context;
       result_count <= 12'd0;
       result_abandon <= 1'b1;
       result_enable <= 6'd0;
@@ -145,12 +147,12 @@ module orbg_hit_collector #(
     end else if (halt) begin
       replay_batch <= delay_index[DELAY];
       hit_lane <= first_lane;
-      result_count <= 12'(delay_index[DELAY]) * 12'(TILES) + 12'(first_lane) + 12'd1;
       result_abandon <= 1'b0;
     end else if (abandon) begin
       result_count <= cap;
     end
-    if (replay_capture && capture_pending) begin
+    if (capture) begin
+      result_count <= 12'(replay_batch) * 12'(TILES) + 12'(hit_lane) + 12'd1;
       result_enable <= gen_enable[hit_lane];
       result_rank <= gen_rank[hit_lane];
     end

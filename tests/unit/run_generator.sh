@@ -1,17 +1,14 @@
 #!/usr/bin/env bash
-# builds and runs the generator unit testbench at each tile count given (default 12 and 16)
+# builds and runs the generator unit testbench at each tile count given (default 8, 12 and 16)
 set -euo pipefail
 
 root="$(cd "$(dirname "$0")/../.." && pwd)"
 work="${GENERATOR_BUILD:-$root/build/generator/unit}"
-tiles_list="${*:-12 16}"
+tiles_list="${*:-8 12 16}"
 
 sources=(
   "$root/rtl/orbg_gen_sequence_pkg.sv"
   "$root/rtl/orbg_gen_table.sv"
-  "$root/rtl/orbg_gen_stepper.sv"
-  "$root/rtl/orbg_gen_queue.sv"
-  "$root/rtl/orbg_gen_expander.sv"
   "$root/rtl/orbg_generator.sv"
   "$root/rtl/orbg_hit_collector.sv"
   "$root/tests/unit/orbg_generator_tb.sv"
