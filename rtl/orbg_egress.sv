@@ -121,9 +121,10 @@ module orbg_egress (
   end
 
   // flip one position a cycle, kept apart from the hard decision until the queue write
+  // The select is gated by the flip bit ahead of the shift, so an unused step with an unknown position adds nothing.
   logic [127:0] flip_select;
 
-  assign flip_select = {127'd0, flip_q[FLIP_DELAY-1]} << position_q;
+  assign flip_select = flip_q[FLIP_DELAY-1] ? (128'd1 << position_q) : 128'd0;
 
   always_ff @(posedge core_clk) begin
     if (first_q) begin
