@@ -272,10 +272,13 @@ module orbg_generator_tb #(
     int expected_abandon;
     int hit_query;
     int waited;
+    // most codewords start in the first idle cycle, the rest a few cycles later
     while (gen_busy) begin
-      @(posedge core_clk);
+      @(negedge core_clk);
     end
-    @(negedge core_clk);
+    if ($urandom % 4 == 0) begin
+      repeat (1 + $urandom % 3) @(negedge core_clk);
+    end
     if (!gen_release) begin
       $error("release low while idle");
       errors++;
