@@ -3,10 +3,11 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by
 reviewers who worked concrete cases through it. Every finding DR-1 to DR-13 was
-fixed in the plan before the RTL was written. Cases C1 and C2 were found later
-and changed the egress. The rules that came out of each fix are stated in the
-specification and the interface specification. Testbench runs are named as
-``test=NAME`` runs of the top-level testbench.
+fixed in the plan before the RTL was written. A second review of the plan
+worked cases C1 and C2, which changed the codeword numbering and the egress.
+The rules that came out of each fix are stated in the specification and the
+interface specification. Testbench runs are named as ``test=NAME`` runs of the
+top-level testbench (tb/README.rst).
 
 .. list-table::
    :header-rows: 1
@@ -79,12 +80,16 @@ specification and the interface specification. Testbench runs are named as
        the next test starts. At one run a cycle batch 5 starves and a codeword
        takes about 86 cycles instead of 48.
      - serious
-     - The runs of the first 192 patterns and the six batches after them come
-       from a constant table. Later runs come from steppers through a queue
-       sized from the reference model.
-     - runs/generator_sizing.txt (runs a batch and queue occupancy from the
-       model), ``test=workload``, and the generator's assertion that every
-       batch before the cap has all its runs
+     - The plan's fix (a table of the early runs, then steppers through a
+       queue sized from the model) was built but missed the clock (run 002a).
+       The generator now holds the whole query order up to the largest cap as
+       a constant table read by the batch number, so no stepper is left and
+       every batch up to the cap is full by construction.
+     - The generator's assertions that every batch up to the cap follows the
+       one before in the next cycle and that every lane of a batch before the
+       last is enabled unless its largest rank is n or above, the generator
+       unit testbench (tests/unit/run_generator.sh) at 8, 12, 13 and 16 tiles,
+       and ``test=workload``
    * - DR-8
      - A tile with a predecoded read address holds about 2,405 flip-flops, so
        two chains exceed 1,200 flip-flops each.
@@ -96,10 +101,12 @@ specification and the interface specification. Testbench runs are named as
      - At 16 tiles the first batch (queries 1 to 16) spans 14 runs, more than
        an expander sized for twelve can take.
      - moderate
-     - The expander takes up to ``TILES`` runs.
-     - runs/generator_sizing.txt (the model at 12 and 16 tiles, widest batch
-       14 runs). An RTL simulation at both tile counts is due in the next
-       pass.
+     - The expander was replaced by the table, which holds every lane of
+       every batch, so the number of runs in a batch no longer matters.
+     - The generator unit testbench at 8, 12, 13 and 16 tiles, which checks
+       every lane against its own enumeration of the query order, and the
+       model's run report at 12 and 16 tiles (runs/generator_sizing.txt,
+       widest batch 14 runs at 16)
    * - DR-10
      - Configuration registers cleared to 0 by a core reset give n = 0 and a
        cap of 0, so the generator has nothing to issue and the decode never
@@ -121,7 +128,7 @@ specification and the interface specification. Testbench runs are named as
      - moderate
      - The hold moves to group 8, the highest group that any query reads. This
        widens the window to 39 cycles. With the latencies of the RTL the rate
-       of 48 cycles holds from 12 tiles up, set by the turn of the rank tables
+       of 48 cycles holds from 14 tiles up, set by the turn of the rank tables
        (the specification, Schedule).
      - The Schedule section of the specification, and ``test=workload`` at
        the chosen ``TILES``
@@ -131,24 +138,29 @@ specification and the interface specification. Testbench runs are named as
        that the plan did not cover.
      - moderate
      - ``TILES`` is a parameter of the RTL, testbench, floorplan and pin
-       placement, and the planned size is corrected if the total is still off.
-     - Due in the next pass (the first synthesis of both levels, recorded in
-       runs/).
+       placement. Synthesis counted 9,344 cells a tile (run 001) and 38,201
+       at the top with the generator as built (run 002e), about 223,000
+       placed at 16 tiles. ``TILES`` is 16, the largest accepted, and the
+       planned size is corrected in the specification (Sizing).
+     - Runs 001 and 002 (cell counts, and the top placed at 16 tiles)
    * - C1
-     - After a core reset cut several codewords in flight, the SoC could not
-       tell which of its codewords had produced the results that followed, and
-       paired them wrongly.
+     - A core reset lost several codewords in flight. The results that
+       followed could no longer be matched to the codewords that the SoC had
+       sent, because nothing in a result named its codeword.
      - serious
      - A 16-bit codeword number, counted in the fabric domain and cleared only
        by the fabric reset, is returned in beat 2 of every result.
-     - ``test=core_reset``, which matches results by number
+     - ``test=core_reset``, which matches every result by its number, and
+       tests/unit/run_top_smoke.sh
    * - C2
-     - The output stage read its result from the egress FIFO in place, so the
-       read end could be cleared only after the held result had left. By then
-       the core had written a result produced after the reset, and that late
-       clear dropped it.
+     - A result was held on ``m_axis`` with ``m_axis_tready`` low when a core
+       reset came. The output stage read the held result from the egress FIFO
+       in place, so the read end could be cleared only after that result had
+       left, and that late clear dropped a result that the core had produced
+       after the reset.
      - serious
-     - A fabric-side output register holds a whole result, so both FIFO ends
-       are cleared during the reset while the held result is still finished.
+     - The fabric-side output register holds a whole result and only the
+       fabric reset clears it. Either reset clears both ends of the egress
+       FIFO.
      - ``test=core_reset`` (result 10 held while 11 to 13 are in flight, then
-       results 10 and 14 only)
+       results 10 and 14 only) and tests/unit/run_top_smoke.sh

@@ -43,8 +43,12 @@ fabric domain. ``test_mode`` holds both internal resets inactive, so it must be
 
 A core reset alone loses the codewords in flight and returns the configuration
 to its reset values, so the SoC must send every code and the control packet
-again after it. A fabric reset alone keeps the configuration that was parsed
-before it. Results are matched to codewords by the codeword number in beat 2.
+again after it. A result already presented on ``m_axis`` is still sent whole.
+A fabric reset alone keeps the configuration that took effect before it, but
+a configuration packet still queued behind codewords is lost. The SoC must
+send again every configuration packet for which it has not received the result
+of a later codeword. Results are matched to codewords by the codeword number in
+beat 2.
 
 Port timing
 -----------

@@ -199,16 +199,16 @@ parity check r. Checks that the code does not use must be given as 0.
    * - code packet with n of 0 or above 128
      - nothing is written, the packet is ignored whole
    * - code packet with ``s_axis_tlast`` on beat 0
-     - nothing changes
+     - nothing changes, code c keeps its columns, its n and its written bit
    * - code packet with ``s_axis_tlast`` on beats 1 to 31
      - code c is left not written, its n is unchanged, the columns already
        written stay in the SRAMs
    * - code packet without ``s_axis_tlast`` on beat 32
      - as above, with the beats dropped up to ``s_axis_tlast``
 
-The written bit of code c is cleared at the first column write of the packet,
-so a code packet that is cut leaves the code not written until a correct
-packet for it arrives.
+The written bit of code c is cleared at the first column write of the packet.
+A code packet cut after that leaves the code not written until a correct
+packet for it arrives, and one cut before it leaves the code as it was.
 
 Each column is written by a read-modify-write of four core cycles, so a column
 beat takes 16 core cycles against three at the line rate, and the ingress
@@ -361,22 +361,24 @@ The outcome wherever two requests meet on one resource:
        dropped up to ``s_axis_tlast``
    * - fabric reset alone in mid ingress packet
      - the packet is lost. The sender shares the reset, so the first beat
-       after it starts a packet. A code packet cut this way leaves its code not
-       written, and a read-modify-write in progress completes.
+       after it starts a packet. A code packet cut this way after its first
+       column write leaves its code not written, and a read-modify-write in
+       progress completes. Cut before its first column write, it leaves the
+       code as it was.
    * - core reset with several codewords in flight
      - every codeword whose result has not reached the output register is
        lost, and later codewords are decoded normally. Their numbers show which
        codewords were lost.
    * - core reset while a result is held on ``m_axis`` and another is queued
      - the held result is sent whole and the queued result is lost. Codewords
-       after the reset return their results intact after the held one. A
-       queued result that the output register takes at the fabric edge at which
-       the reset takes effect is sent whole as well.
-   * - configuration packet accepted but not yet parsed at a fabric reset
-     - lost. A code packet whose column writes had begun leaves its code not
-       written, and one whose last read-modify-write had completed is in
-       effect. A result for a codeword sent after the packet shows that the
-       packet was parsed.
+       after the reset return their results intact after the held one.
+   * - configuration packet accepted before a fabric reset
+     - a packet still waiting in the ingress (behind codewords that have not
+       finished their loads) is lost and changes nothing. A code packet whose
+       column writes had begun leaves its code not written, and one whose last
+       read-modify-write had completed is in effect. A result for a codeword
+       sent after the packet shows that the packet took effect. Without such a
+       result the packet must be sent again after the reset.
    * - fabric reset alone in mid result
      - ``m_axis_tvalid`` falls, and the result and every result behind it are
        lost
@@ -392,10 +394,18 @@ The outcome wherever two requests meet on one resource:
 
 No port accepts a transfer while the logic behind it is in reset. A beat taken
 at the fabric edge at which a core reset takes effect belongs to the cut packet.
-``s_axis_tready`` rises on the third or fourth fabric edge after the release of
-a fabric reset, and within five fabric cycles after the release of a core
-reset, if the ingress FIFO has room. Each reset must last at least the minimum length derived
-in the specification under Resets, with both clocks running.
+``s_axis_tready`` rises on the third or fourth rising edge of ``fabric_clk``
+after the later of the two releases when that is of the fabric reset, and
+within five fabric cycles when it is of the core reset. Each reset must last at
+least the minimum length derived in the specification under Resets, with both
+clocks running.
+
+``m_axis_tvalid`` rises in the cycle in which the output register takes a
+result, so a result is never held there unseen. A core reset reaches the
+output side at the first rising edge of ``fabric_clk`` after ``core_rst_n`` is
+asserted, or at the second when the assertion falls close to the first. A
+result whose ``m_axis_tvalid`` is high after that edge is sent whole, and every
+earlier result that has not been presented by then is lost.
 
 Tile ports
 ----------
@@ -442,7 +452,8 @@ Every tile port is on the south edge of the tile and is timed on ``core_clk``.
    * - ``pt_rank``
      - 42
      - in
-     - rank j in bits 7j+6:7j, ascending in j, 0 on unused ports
+     - rank j in bits 7j+6:7j, ascending in j, 0 on unused ports. The top
+       drives bit 7j+6 to 0, since no query reads a rank above 32.
    * - ``pt_syndrome``
      - 16
      - in

@@ -79,10 +79,12 @@ Units
      - four SRAMs, load sequencer, code select, syndrome accumulator
    * - pattern generator
      - top
-     - ``TILES`` patterns a cycle in query order, cap, halt on a hit
+     - ``TILES`` patterns a cycle from a constant table of the query order,
+       cap, halt on a hit, replay of the hitting batch
    * - hit collector
      - top
      - first hit in query order, pattern count, ranks of the hitting pattern
+       from the replayed batch
    * - egress
      - top
      - rank to position, flip of the hard decisions, result FIFO into the
@@ -170,7 +172,7 @@ lexicographic order of its increasing rank tuple. This is the order in which
 the landslide procedure of the reference model enumerates the partitions of W
 into w distinct parts. The sequence does not depend on the data.
 
-.. list-table:: First queries, with the batch and lane at 12 tiles
+.. list-table:: First queries, with the batch and lane at 16 tiles
    :header-rows: 1
    :widths: 12 28 10 10 20 20
 
@@ -214,14 +216,14 @@ into w distinct parts. The sequence does not depend on the data.
      - (5), (0, 4), (1, 3), (0, 1, 2)
      - 6
      - 1, 2, 2, 3
-     - 0, 0, 1, 1
-     - 10, 11, 0, 1
+     - 0
+     - 10 to 13
    * - 15 to 19
      - (6), (0, 5), (1, 4), (2, 3), (0, 1, 3)
      - 7
      - 1, 2, 2, 2, 3
-     - 1
-     - 2 to 6
+     - 0, 0, 1, 1, 1
+     - 14, 15, 0, 1, 2
 
 The pattern count of a hit is its query number. Batch b (from 0) holds queries
 b * ``TILES`` + 1 to (b + 1) * ``TILES``, and query b * ``TILES`` + t + 1 goes
@@ -233,97 +235,134 @@ the lowest lane of the earliest batch that hits. With no hit within the cap, the
 abandon flag is set, the count equals the cap and the word is the hard
 decision.
 
-Within a cap of 3,072 the largest rank read is 32, and within 192 queries and
-the six batches that can follow them it is 18. Rank 32 lies in rank group 8,
-which is why the next codeword's load holds that group (see Schedule).
-
-A run is a set of consecutive patterns that share all but their two largest
-ranks, where the second largest rises by one and the largest falls by one from
-each pattern to the next (queries 16 to 18 form one run). Patterns with w of 0
-or 1 are runs of one. A run expands into lanes without stepping. The first 192
-queries hold 79 runs and the first 3,072 hold 812. A batch of twelve spans at
-most 11 runs and 3.9 on average. A batch of sixteen spans at most 14.
+Within a cap of 3,072 the largest rank read is 32. Within 192 queries it is
+16, and with the six batches that can follow them it is 18 at 12 or 16 tiles.
+Rank 32 lies in rank group 8, which is why the next codeword's load holds that
+group (see Schedule).
 
 Pattern generator
 -----------------
 
-The generator has four parts. Together they issue one batch a cycle, with every
-batch before the cap full.
+The query order does not depend on the data, so the generator holds all of it
+as a constant table. The package ``orbg_gen_sequence_pkg`` enumerates the order
+at elaboration up to the largest cap of 3,072 queries, plus the ``TILES`` - 1
+queries that the last batch can reach beyond it. An entry holds the six ranks,
+the enable bits of the six read ports and the largest rank. ``orbg_gen_table``
+turns every bit of a lane's entries into a column over the batch numbers, so
+synthesis builds each output bit of each lane as a small function of the 9-bit
+batch number. Lane t of batch b reads entry b x ``TILES`` + t, and the table
+has ceil(3,072 / ``TILES``) rows (192 at 16 tiles). Ranks stay below 64, so the
+generator drives the top bit of each 7-bit rank field (``pt_rank`` bit 7j+6)
+to 0.
 
-.. list-table::
+``orbg_generator`` contains a batch counter, the table and the generator's
+output register. The counter addresses the table and the table drives the
+output register directly, so the whole path from the counter to the output is
+one register stage. A lane is enabled when its query lies within the cap and
+its largest rank is below the codeword's n. To keep that comparison off the
+table path, the largest ranks come from a second look-up, addressed by a
+counter that runs one batch ahead, and are registered beside the batch
+counter. Every batch up to the cap is one row of the table, so it is full by
+construction. The cap can disable lanes only in the last batch, and any other
+disabled lane has its largest rank at or above n.
+
+.. list-table:: Generator timing, test start in cycle s
    :header-rows: 1
    :widths: 18 82
 
-   * - Part
-     - Function
-   * - run table
-     - One frame for each of the first ceil(192 / ``TILES``) + 6 batches,
-       built at elaboration from the query order. A frame holds the runs that
-       start in its batch, each with its first lane, and the run that reaches
-       lane 0 from the batch before.
-   * - stepper
-     - Walks the query order from the first run after the table and writes up
-       to six runs a cycle into the run queue. It stops after the last weight
-       that a cap of 3,072 reaches.
-   * - run queue
-     - 32 entries in eight banks, read as a window of ``SLOTS`` runs from the
-       base of the next batch. It absorbs the bursts of runs that the stepper
-       cannot supply in one cycle.
-   * - expander
-     - Gives each lane the last run that starts at or before it, or the run
-       carried from the batch before, and adds the lane's offset to the run's
-       two largest ranks. Its lane registers are the generator's output
-       register. A lane is enabled when it lies within the cap and its largest
-       rank is below n.
+   * - Cycle
+     - Event
+   * - s
+     - ``test_start`` high, context, cap, n and syndrome taken
+   * - s + 1
+     - ``gen_busy`` high, ``gen_release`` low (code written)
+   * - s + 2 + b
+     - batch b in the output register
+   * - last batch
+     - ``gen_release`` high from the cycle in which the output register holds
+       the cap's last batch
+   * - result taken
+     - ``gen_busy`` low from the cycle after the collector's result is taken
 
-The generator takes the pattern of one rank at weight W as the first pattern
-of the run of pairs of the same weight that follows it, so that its runs are
-fewer than those of the definition above. Counted on the query order in this
-form, the first 192 queries hold 64 runs and the first 3,072 hold 781.
+``gen_release`` stays high until the next test start. A codeword whose code is
+not written issues no batch, keeps ``gen_release`` high and gets its result
+(abandon 1, count 0) from the collector two cycles after the start.
 
-.. list-table::
+Hit and replay
+~~~~~~~~~~~~~~
+
+The collector registers the hits of every lane, aligned with a six-deep delay
+line of batch numbers, and takes the lowest hitting lane of the first batch
+that hits. It keeps no copy of the patterns in flight, because a six-deep copy
+of every lane would cost about 4,000 flip-flops at 16 tiles (6 x 16 x 42 bits).
+It asks the generator instead to rebuild the hitting batch from the table with
+every lane disabled, which takes two cycles for any batch.
+
+.. list-table:: Hit and replay, halt in cycle h
    :header-rows: 1
-   :widths: 16 21 21 21 21
+   :widths: 18 82
 
-   * - ``TILES``
-     - Table batches
-     - Table runs
-     - ``SLOTS``
-     - Runs a batch after the table
-   * - 12
-     - 22
-     - 87
-     - 7
-     - 3.0
-   * - 16
-     - 18
-     - 92
-     - 10
-     - 4.0
+   * - Cycle
+     - Event
+   * - h
+     - hit in the collector's hit register, ``halt`` stops the output
+       register, batch number and lowest lane registered
+   * - h + 1
+     - output register empty, ``gen_release`` high, ``replay_request`` with the
+       batch number
+   * - h + 2
+     - batch counter holds the hitting batch
+   * - h + 3
+     - hitting batch back in the output register with every lane disabled
+       (``replay_capture``), ranks of the hitting lane and the pattern count
+       captured
+   * - h + 4
+     - result handed to the egress
 
-``SLOTS`` is the largest number of runs that start in one batch up to the
-largest cap, and the last column is the average number that start in a batch
-after the table, which the stepper must supply. The generator sizing report in
-runs/ models the queue in the run form defined above, which needs more runs.
-With the stepper started 22 cycles before the first batch beyond the table,
-a stepper that supplies a constant 5 or 6 runs a cycle starves no batch before
-the cap at either tile count, with a queue of at least 17 entries at twelve
-tiles and 22 at sixteen, and a peak occupancy of 31 or 32. A constant 4 runs a
-cycle starves three batches at sixteen tiles. The stepper in the RTL writes up
-to six runs a cycle into a queue of 32 entries, and the generator asserts in
-simulation that every batch before the cap has all its runs. A single stepper started during the load cannot keep
-the batches full, because the previous codeword's test can hold it until 26
-cycles before the next test starts (design review finding DR-7). The table
-removes the stepper from the first ceil(192 / ``TILES``) + 6 batches, and the
-stepper fills the queue while they are issued.
+The count (batch x ``TILES`` + lane + 1) is formed at the capture, from the
+registered batch and lane, so that it stays off the path from the hit
+register. In simulation the generator asserts that every batch up to the cap
+leaves, one a cycle from batch 0, until the last batch or a halt, and that in
+every batch before the last each lane is enabled exactly when its largest rank
+is below n. The collector asserts that at most six batches follow the first
+hitting batch.
 
-The collector does not keep the ranks of the batches in flight. On a hit it
-asks the generator to replay the hitting batch with every lane disabled, and
-takes the ranks of the hitting lane from the output register. A batch of the
-run table is reloaded at once, and the ranks reach the collector three cycles
-after the halt. A later batch is reached by running again from batch 0, one
-batch a cycle, with the stepper restarted, so a long decode pays for its replay
-in cycles.
+The generator's unit testbench (``tests/unit/run_generator.sh``) runs the
+generator with the collector at any tile count it is given and compares every
+lane of every batch, the release, the count and the captured ranks with its
+own enumeration of the query order. It covers caps from 1 to 3,072, code
+lengths from 1 to 128, codes not written, back-pressure on the result, and
+hits in the first and last lane of a batch and anywhere up to the cap. It
+passes at 8, 12, 13 and 16 tiles.
+
+Structure not kept
+~~~~~~~~~~~~~~~~~~
+
+The plan proposed a structure built on runs. A run is a set of consecutive
+patterns that share all but their two largest ranks, where the second largest
+rises by one and the largest falls by one from each pattern to the next
+(queries 16 to 18 form one run), and patterns with w of 0 or 1 are runs of
+one. The first 192 queries hold 79 runs and the first 3,072 hold 812. The plan
+took the runs of the first ceil(192 / ``TILES``) + 6 batches from a constant
+run table, later runs from a weight stepper and a prefix stepper through a run
+queue that absorbed the bursts, and filled each batch from up to ``TILES``
+runs in an expander.
+
+That structure was built and matched the query order lane by lane at 8 to 16
+tiles, but its loops did not fit the clock. Synthesis of the top with that
+generator counted 46,162 cells and missed 678 ps by 786 ps. After placement
+(run 002a) the paths of the stepper, the run queue and the expander failed by
+up to 739.9 ps, 515.9 ps and 323.7 ps, over 1,123 endpoints. With the table in
+their place the top counted 38,201 cells and placed with 25.4 ps of setup
+slack and no failing endpoint (run 002e).
+
+The table reads a whole batch in one cycle, so it needs no run queue, and the
+number of runs in a batch no longer matters. The generator sizing report in
+runs/ (``generator_sizing.txt``), written by the reference model, stays as the
+record of the run structure that the plan sized. At 12 and 16 tiles it gives
+the runs that each batch needs (at most 11 and 14), the stepper rates that
+starve no batch before the cap and the smallest run queue for each (17 and 22
+entries at 5 runs a cycle).
 
 Schedule
 --------
@@ -336,8 +375,8 @@ cycle t is seen by every pattern at the pins from cycle t+1 on and by none up
 to cycle t. The group 8 of the next codeword may therefore share its cycle with
 the last pattern that reads the old group 8, and never come earlier.
 
-The table below follows codeword s at twelve tiles through a decode that hits
-in batch 16 (queries 181 to 192) under a cap above 192, which is the slowest
+The table below follows codeword s at 16 tiles through a decode that hits in
+batch 11 (queries 177 to 192) under a cap above 192, which is the slowest
 decode that stops within 192 patterns. Cycle 0 is the cycle in which group 31
 of codeword s is in the load output register. Codewords arrive every 48 cycles.
 
@@ -348,14 +387,20 @@ of codeword s is in the load output register. Codewords arrive every 48 cycles.
    * - Cycle
      - Load side
      - Test side
-   * - -23
+   * - -74
+     - first beat of s taken by the parser
+     -
+   * - -29
+     - last beat of s taken by the parser
+     -
+   * - -25
      - rank assignment of s starts
      -
    * - -6
      - rank assignment of s done
      -
    * - -4
-     - group 31 of s read from the SRAMs
+     - group 31 of s read from the rank table
      -
    * - 0 to 31
      - groups 31 to 0 of s in the output register
@@ -368,43 +413,44 @@ of codeword s is in the load output register. Codewords arrive every 48 cycles.
      - test of s starts
    * - 35
      -
-     - batch 1 of s in the output register
+     - batch 0 of s in the output register
+   * - 46
+     -
+     - batch 11
    * - 48
      - group 31 of s+1 in the output register
-     - batch 14
-   * - 50
+     - batch 13
+   * - 52
      -
-     - batch 16
-   * - 56
-     -
-     - hit of batch 16 in the collector register, halt, batch 22 in the output
+     - hit of batch 11 in the collector register, halt, batch 17 in the output
        register
-   * - 57
+   * - 53
      -
      - release raised, replay requested
-   * - 58
+   * - 54
      - group 8 of s+1 may be read from here on
      -
-   * - 59
+   * - 55
      -
-     - batch 16 replayed, ranks of the hit captured
-   * - 60
+     - batch 11 replayed, ranks of the hit captured
+   * - 56
      -
      - result handed to the egress
-   * - 61 to 66
+   * - 57 to 62
      -
-     - six positions read from the rank table of s
-   * - 68
+     - six ranks looked up in the rank table of s
+   * - 66
      -
      - result pushed into the result FIFO
-   * - 69
+   * - 67
      - rank table s mod 2 and context s mod 4 released
      -
-   * - 71
-     - group 8 of s+1 in the output register (read in cycle 67)
+   * - 68
+     - rank assignment of s+2 may start from here on
      -
-   * - 73
-     - latest start of rank assignment of s+2
+   * - 71
+     - group 8 of s+1 in the output register (read in cycle 67), latest start
+       of rank assignment of s+2
      -
    * - 79
      - group 0 of s+1
@@ -422,9 +468,12 @@ The latencies behind the table come from the RTL:
    * - Path
      - Cycles
      - Between cycles
+   * - last beat taken to rank assignment start
+     - 4
+     - -29 to -25
    * - rank assignment, start to done
-     - 17
-     - -23 to -6
+     - 19
+     - -25 to -6
    * - rank done to group 31 read
      - 2
      - -6 to -4
@@ -439,35 +488,42 @@ The latencies behind the table come from the RTL:
      - 33 to 35
    * - batch in the output register to halt in the collector
      - 6
-     - 50 to 56
-   * - halt to release seen by the load sequencer
-     - 2
-     - 56 to 58
+     - 46 to 52
+   * - halt to release
+     - 1
+     - 52 to 53
+   * - release to group 8 in the load output register, at least
+     - 5
+     - 53 to 58
    * - halt to result handed to the egress
      - 4
-     - 56 to 60
+     - 52 to 56
    * - result handed over to rank table released
-     - 9
-     - 60 to 69
+     - 11
+     - 56 to 67
+   * - rank table released to the next rank assignment start
+     - 1
+     - 67 to 68
 
 The gap G, the empty cycles in the generator's output register between group 0
 of a load and the first batch, is therefore 3 (cycles 32 to 34). Let
-B = ceil(192 / ``TILES``). A decode that hits in batch B puts its last batch in
-the generator's output register in cycle 40 + B. Two loops then bound the
-rate of one codeword every 48 cycles.
+B = ceil(192 / ``TILES``). A decode that hits in batch B - 1, the last batch
+within 192 patterns, puts that batch in the generator's output register in
+cycle 34 + B and halts in cycle 40 + B. Two loops then bound the rate of one
+codeword every 48 cycles.
 
-* Group-8 hold. Group 8 of codeword s+1 can be read from cycle 42 + B and
-  reaches the output register four cycles later. It is due in cycle 71, so the
-  hold costs nothing while 46 + B <= 71, that is B <= 25. In the terms of the
-  plan, the 39 cycles between group 0 of one load (cycle 31) and group 8 of the
-  next (cycle 71) hold the gap, B batches, the six batches after a hit and five
-  cycles for the release and the load path, so G + B + 11 <= 39. The plan
-  allowed two cycles there and stated G + B + 8 <= 39.
-* Rank-table turn. The rank table of codeword s is released in cycle 53 + B,
+* Group-8 hold. The release is raised in cycle 41 + B, and group 8 of codeword
+  s+1 can reach the load output register from cycle 46 + B. It is due in cycle
+  71, so the hold costs nothing while 46 + B <= 71, that is B <= 25. In the
+  terms of the plan, the 39 cycles between group 0 of one load (cycle 31) and
+  group 8 of the next (cycle 71) hold the gap, B batches, the six batches after
+  a hit, the release and four cycles of load path, so G + B + 11 <= 39. The
+  plan allowed two cycles there and stated G + B + 8 <= 39.
+* Rank-table turn. The rank table of codeword s is released in cycle 55 + B,
   and rank assignment of codeword s+2 can start in the cycle after. It is due
-  in cycle 73, so the turn costs nothing while 54 + B <= 73, that is B <= 19.
-  Otherwise codewords s and s+2 are 77 + B cycles apart, and the rate is
-  (77 + B) / 2 cycles a codeword.
+  in cycle 71, so the turn costs nothing while 56 + B <= 71, that is B <= 15.
+  Otherwise the rank assignments of codewords s and s+2 start 81 + B cycles
+  apart, and the rate is (81 + B) / 2 cycles a codeword.
 
 .. list-table:: Slack of the two loops
    :header-rows: 1
@@ -481,39 +537,41 @@ rate of one codeword every 48 cycles.
    * - 8
      - 24
      - 1
-     - -5
-     - 50.5
+     - -9
+     - 52.5
    * - 10
      - 20
      - 5
-     - -1
-     - 48.5
+     - -5
+     - 50.5
    * - 12
      - 16
      - 9
-     - 3
-     - 48
+     - -1
+     - 48.5
    * - 14
      - 14
      - 11
-     - 5
+     - 1
      - 48
    * - 16
      - 12
      - 13
-     - 7
+     - 3
      - 48
 
-The rank-table turn is the tighter loop, and it holds from 12 tiles up. A
-decode that runs past 192 patterns holds group 8 of the next load and its rank
-table for longer, and the stream slows for that codeword only. Groups 31 to 9
-hold ranks 36 to 127, which no query under any cap reads, so the next load
-writes them while the test runs. Group 8 holds ranks 32 to 35 and is the only
-group held.
+The rank-table turn is the tighter loop, and it holds from 14 tiles up. At 12
+tiles a stream of decodes that each stop in the last batch within 192 patterns
+runs at 48.5 cycles a codeword. A decode that runs past 192 patterns holds
+group 8 of the next load and its rank table for longer, and the stream slows
+for that codeword only. Groups 31 to 9 hold ranks 36 to 127, which no query
+under any cap reads, so the next load writes them while the test runs. Group 8
+holds ranks 32 to 35 and is the only group held.
 
-The other buffers have slack at this rate. An LLR buffer is released 65 cycles
-after it is taken, well within the 96 cycles before codeword s+2 takes it, and
-a context is released within 150 cycles against 192.
+The other buffers have slack at this rate. An LLR buffer is released 69 cycles
+after its codeword's first beat is taken, well within the 96 cycles before
+codeword s+2 needs it, and a context is held for 129 + B cycles (141 at 16
+tiles) against 192.
 
 Early stop
 ----------
@@ -563,14 +621,25 @@ The configuration packet format and its rules are in the interface
 specification. The four SRAMs always hold the same data. A column write of one
 code is a read-modify-write of its 16-bit field, issued to all four SRAMs at
 one address, and it takes four core cycles: the read, two cycles for the data
-to return and be merged, and the write. Once the read is issued the write
-always follows, and a fabric reset stops a code packet only between two
-read-modify-writes. A core reset can stop one between its read and its write,
-which writes nothing. The column writes of a packet wait until every earlier
-codeword has finished its load, because the SRAMs are single-port and those
-codewords must see the old columns. The load in turn waits while a column write
-is in progress. The parser holds every header while column writes are in
-progress, so packets and codewords take effect in arrival order.
+to return and be merged, and the write. The column writes of a packet wait
+until every earlier codeword has finished its load, because the SRAMs are
+single-port and those codewords must see the old columns. The load in turn
+waits while a column write is in progress. The parser holds every header while
+column writes are in progress, so packets and codewords take effect in arrival
+order.
+
+The written bit of a code is cleared when the first column beat of its packet
+reaches the configuration, and set when the last read-modify-write of a
+correct packet completes. The configuration takes the flush of a fabric reset
+one core cycle late, to keep the reset tree out of the decode. A control
+packet or a column beat that it takes in the first cycle of the flush still
+counts, and a read issued in that cycle still gets its write. From the next
+cycle on no read-modify-write starts, the one in progress completes, and the
+code of a cut packet stays not written with its old n. A code packet cut by
+the flush before its first column beat reached the configuration leaves the
+code as it was. A core reset clears the engine at once and can stop a
+read-modify-write between its read and its write, which then writes nothing.
+Every code is marked not written by that reset anyway.
 
 Resets
 ------
@@ -639,13 +708,41 @@ Sizing
 even, because tile t sits in spine column t / 2 and each column holds two tiles.
 The plan's sizing rule, G + ceil(192 / ``TILES``) + 8 <= 39, holds from 7 tiles
 up with the gap of 3 cycles in the RTL. The two loops of the schedule are
-tighter, and one codeword every 48 cycles holds from 12 tiles up. Below that
+tighter, and one codeword every 48 cycles holds from 14 tiles up. Below that
 the rate falls as given in the Schedule table, while every result stays
 correct.
 
-``TILES`` is set from the first synthesis of both levels to bring the placed
-total nearest 290,000 instances. The RTL default is 16 until then. The chosen
-value and the cell counts behind it are not yet measured.
+``TILES`` was set from the first synthesis of both levels, to bring the placed
+total nearest 290,000 instances. The planned estimates were 22,000 instances a
+tile and 28,000 at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Level
+     - Synthesized cells
+     - Placed cells
+     - Runs
+   * - ``orbg_tile``
+     - 9,344
+     - 10,450
+     - 001 (synthesis), 001c (placement)
+   * - ``orbg_top``, tiles and SRAMs as macros
+     - 38,201
+     - 56,095
+     - 002e
+   * - 16 tiles and the top
+     - 187,705
+     - 223,295
+     -
+
+Even at 16 tiles, the largest accepted value, the placed total is about
+223,000 instances, about 67,000 short of 290,000. ``TILES`` is therefore 16, the
+default of the RTL, and the planned size of the block is corrected to about
+223,000 placed instances and four SRAMs. Nothing is padded or cut to reach the
+planned figure. Both levels stay well below the 110,000 synthesized cells that
+sign-off takes in one level.
 
 Floorplan
 ---------
@@ -654,22 +751,23 @@ Tile
 ~~~~
 
 The tile is near-square and all its signal pins are on its south edge, which
-faces the spine. Its width is derived from the synthesized cell area A, counted with
-every flip-flop as its scan flip-flop, grown by 6% for the buffers that
+faces the spine. Its side is derived from the synthesized cell area A, counted
+with every flip-flop as its scan flip-flop, grown by 6% for the buffers that
 placement adds, at 64% utilization, with a core margin of 1.08 um on each side:
 
-   S = ceil((sqrt(1.06 x A / 0.64) + 2 x 1.08) / 2.16) x 2.16
+   S = sqrt(1.06 x A / 0.64) + 2 x 1.08
 
-The width is a multiple of 2.16 um, so that the tile lands on the top's rows,
-sites and M5 tracks in either orientation, and the height is S rounded to whole
-placement rows. Signals route on M1 to M6 and the
-clock on M4 to M6. The 145 signal pins are on M5 tracks, spread at an even
-pitch over the middle 80% of the south edge in this order: scan inputs, load
-bus, reset, clock, scan enable, ``pt_valid``, then the enable bit and the seven
-rank bits of each read port, the syndrome, ``hit`` and the scan outputs. The
-pattern, load and hit registers sit along the south edge, and the register file
-fills the rest of the tile with its read multiplexers between the entries. The
-side follows from the first synthesis and is not yet measured.
+The width is S rounded up to a multiple of 0.432 um and the height S rounded up
+to a multiple of 0.54 um, so that the tile lands on the top's sites, M5 tracks
+and row pairs in either orientation. The first synthesis (run 001) gives a
+tile of 57.456 x 57.240 um. Signals route on M2 to M6, because M1 carries the
+cell pins and rails, and the clock on M4 to M6. The 145 signal pins are on M5
+tracks, spread at an even pitch over the middle 80% of the south edge in this
+order: scan inputs, load bus, reset, clock, scan enable, ``pt_valid``, then the
+enable bit and the seven rank bits of each read port, the syndrome, ``hit``
+and the scan outputs. The pattern, load and hit registers sit along the south
+edge, and the register file fills the rest of the tile with its read
+multiplexers between the entries.
 
 Top
 ~~~
@@ -677,20 +775,21 @@ Top
 The top holds two rows of ``TILES`` / 2 tiles around a central spine. Tile 2c
 is placed R0 in the north row and tile 2c+1 MX below it in the south row, so
 both pin edges face the spine, and column c shares spine slot c. The width
-follows from the tile side S, channels of 4.32 um between tile columns and die
+follows from the tile width w, channels of 4.32 um between tile columns and die
 margins of 5.184 um at the west and east edges. The height follows from an
 aspect ratio of 2:1, rounded up to the 0.54 um row pair, with margins of 5.4 um
 at the north and south edges. Both margins are the nearest grid multiples to
 5 um.
 
-   W = 2 x 5.184 + (``TILES`` / 2) x S + (``TILES`` / 2 - 1) x 4.32
+   W = 2 x 5.184 + (``TILES`` / 2) x w + (``TILES`` / 2 - 1) x 4.32
 
    H = ceil(W / 2 / 0.54) x 0.54
 
-The spine is H - 2 x 5.4 - 2 x S high. Placement rows exist only in the spine,
+The spine is H - 2 x 5.4 - 2 x h high, for a tile height h. At 16 tiles the die
+is 500.256 x 250.560 um and the spine 125.28 um high (run 002). Placement rows exist only in the spine,
 2.16 um clear of the tile rows and of the die edge, so that no cell, tap or
-endcap lands in a channel. The spine holds the units in data-flow order from west to east:
-ingress and configuration, then the sorter and the context, then the four SRAMs
+endcap lands in a channel. The spine holds the units in data-flow order from
+west to east: ingress and configuration, then the sorter and the context, then the four SRAMs
 with the load sequencer, the generator and the hit collector at the centre,
 then the egress. Each spine slot lies below the pin edges of its tile column.
 
