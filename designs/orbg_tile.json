@@ -19,51 +19,18 @@
     "sync": true
   },
   "bench": {
-    "top": "orbg_tb",
+    "top": "orbg_tile_tb",
     "files": [
-      "rtl/orbg_gen_sequence_pkg.sv",
-      "rtl/orbg_column_store.sv",
-      "rtl/orbg_config.sv",
-      "rtl/orbg_context.sv",
-      "rtl/orbg_egress.sv",
-      "rtl/orbg_egress_fifo.sv",
-      "rtl/orbg_egress_output.sv",
-      "rtl/orbg_gen_table.sv",
-      "rtl/orbg_generator.sv",
-      "rtl/orbg_hit_collector.sv",
-      "rtl/orbg_ingress.sv",
-      "rtl/orbg_ingress_fifo.sv",
-      "rtl/orbg_ingress_framer.sv",
-      "rtl/orbg_llr_buffer.sv",
-      "rtl/orbg_parser.sv",
-      "rtl/orbg_rank_table.sv",
-      "rtl/orbg_reset_sync.sv",
-      "rtl/orbg_sorter.sv",
-      "rtl/orbg_spine_slot.sv",
-      "rtl/orbg_sram.sv",
-      "rtl/orbg_sync.sv",
-      "rtl/orbg_top.sv",
-      "tb/orbg_tb_stream_check.sv",
-      "tb/orbg_tb.sv"
+      "tb/orbg_tile_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "instance": "dut.gen_tile[0].u_tile",
-    "seconds": 40,
+    "data": [],
+    "seconds": 4,
     "plusargs": [
-      "+test=workload",
-      "+test=random",
+      "+test=walk",
+      "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=config",
-      "+test=edges",
-      "+test=long",
-      "+test=hits",
-      "+test=core_reset",
-      "+test=fabric_reset",
-      "+test=both_resets"
+      "+test=reset"
     ]
   },
   "spec": "doc/plan.rst",

@@ -5,6 +5,9 @@ The plan was reviewed against the requirements before any design work, by
 reviewers who worked concrete cases through it. Every finding DR-1 to DR-13 was
 fixed in the plan before the RTL was written. A second review of the plan
 worked cases C1 and C2, which changed the codeword numbering and the egress.
+The change of the pattern generator from steppers and a run queue to a table of
+the whole query order was reviewed in the same way, from the requirements and
+the specification alone, and gave findings G1 to G4, all minor.
 The rules that came out of each fix are stated in the specification and the
 interface specification. Testbench runs are named as ``test=NAME`` runs of the
 top-level testbench (tb/README.rst).
@@ -164,3 +167,41 @@ top-level testbench (tb/README.rst).
        FIFO.
      - ``test=core_reset`` (result 10 held while 11 to 13 are in flight, then
        results 10 and 14 only) and tests/unit/run_top_smoke.sh
+   * - G1
+     - The specification gave no idle or reset state for the generator. A
+       codeword with n = 8 started right after a codeword that hit in batch
+       100 would take its lane enables from row 101 and disable query 1, and
+       a ``gen_release`` that reset low would hold the first load at group 8
+       for ever.
+     - minor
+     - The specification now states that the reset leaves ``gen_release`` high
+       and ``gen_busy`` low, and that the look-ahead counter addresses batch 0
+       whenever the generator is idle. The RTL already did both.
+     - tests/unit/run_generator.sh (back-to-back codewords, most started in
+       the first idle cycle) and ``test=random`` (active codes of different n
+       between codewords)
+   * - G2
+     - The replay of the hitting batch adds two cycles to the rank-table turn,
+       so at 12 tiles a stream of decodes that stop in the last batch within
+       192 patterns runs at 48.5 cycles a codeword.
+     - minor
+     - Kept, because ``TILES`` is 16, where the turn has 3 cycles of slack.
+       The specification names the replay as part of that loop. A third rank
+       table is not a fix, because it would let a load reach group 8 before
+       the previous test has started.
+     - ``test=workload`` at 16 tiles (48.00 cycles a codeword)
+   * - G3
+     - The schedule's slack table had no row for 6 tiles, and the sizing
+       section still quoted the plan's rule, holding from 7 tiles.
+     - minor
+     - The table gives 6 tiles (hold -7, turn -17, 56.5 cycles a codeword),
+       and the sizing section states the rule of the RTL, holding from 8
+       tiles.
+     - The Schedule and Sizing sections of the specification
+   * - G4
+     - The generator's unit bench ran at 8, 12, 13 and 16 tiles, which leaves
+       out the table's edges at 6 tiles (512 rows, the whole batch counter)
+       and at 10 and 14 tiles (a last row past query 3,072).
+     - minor
+     - The unit bench runs every even count from 6 to 16.
+     - tests/unit/run_generator.sh

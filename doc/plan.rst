@@ -288,6 +288,13 @@ disabled lane has its largest rank at or above n.
 not written issues no batch, keeps ``gen_release`` high and gets its result
 (abandon 1, count 0) from the collector two cycles after the start.
 
+The reset leaves the generator idle with ``gen_release`` high and ``gen_busy``
+low, so the first load after a reset never waits at group 8. While the
+generator is idle, after a reset, a cap end, a replay or a code that is not
+written, the look-ahead counter addresses batch 0. The largest ranks of batch 0
+are then in place for a test start in the first idle cycle, whatever the
+previous codeword's last batch was.
+
 Hit and replay
 ~~~~~~~~~~~~~~
 
@@ -534,6 +541,11 @@ codeword every 48 cycles.
      - Group-8 hold
      - Rank-table turn
      - Cycles a codeword
+   * - 6
+     - 32
+     - -7
+     - -17
+     - 56.5
    * - 8
      - 24
      - 1
@@ -706,11 +718,12 @@ Sizing
 
 ``TILES`` is the sizing parameter, 12 planned and 6 to 16 accepted. It must be
 even, because tile t sits in spine column t / 2 and each column holds two tiles.
-The plan's sizing rule, G + ceil(192 / ``TILES``) + 8 <= 39, holds from 7 tiles
-up with the gap of 3 cycles in the RTL. The two loops of the schedule are
-tighter, and one codeword every 48 cycles holds from 14 tiles up. Below that
-the rate falls as given in the Schedule table, while every result stays
-correct.
+With the latencies of the RTL the group-8 rule of the Schedule section,
+G + ceil(192 / ``TILES``) + 11 <= 39, holds from 8 tiles up with the gap of
+3 cycles. The rank-table turn is tighter, and one codeword every 48 cycles
+holds from 14 tiles up. Two of the cycles in that loop are the replay of the
+hitting batch. Below 14 tiles the rate falls as given in the Schedule table
+(56.5 cycles a codeword at 6 tiles), while every result stays correct.
 
 ``TILES`` was set from the first synthesis of both levels, to bring the placed
 total nearest 290,000 instances. The planned estimates were 22,000 instances a

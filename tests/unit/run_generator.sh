@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
-# builds and runs the generator unit testbench at each tile count given (default 8, 12 and 16)
+# builds and runs the generator unit testbench at each tile count given (default every even count from 6 to 16)
 set -euo pipefail
 
 root="$(cd "$(dirname "$0")/../.." && pwd)"
 work="${GENERATOR_BUILD:-$root/build/generator/unit}"
-tiles_list="${*:-8 12 16}"
+tiles_list="${*:-6 8 10 12 14 16}"
 
 sources=(
   "$root/rtl/orbg_gen_sequence_pkg.sv"
