@@ -1,0 +1,48 @@
+ifndef LEVEL
+
+# flat timing of the top with every tile as its routed netlist
+FLAT_DIR := $(BUILD)/flat
+FLAT_SDC := constraints/orbg_top.sdc
+FLAT_CORNERS := slow fast
+FLAT_LIBS_slow := $(SLOW_LIBS) $(SRAM_LIB)
+FLAT_LIBS_fast := $(FAST_LIBS) $(SRAM_LIB)
+FLAT_SPEF_slow := SS
+FLAT_SPEF_fast := FF
+FLAT_LEFS_orbg_tile := $(TECH_LEF) $(SC_LEFS)
+FLAT_LEFS_orbg_top := $(TECH_LEF) $(SC_LEFS) $(SRAM_LEF) $(BUILD)/orbg_tile/orbg_tile.lef
+
+# Sign-off's parasitics serve only while its copy of the layout is the same as the build's, else the
+# level is extracted here.
+flat_spef = $(if $(shell cmp -s $(BUILD)/signoff/$(1)/layout/final.def $(BUILD)/$(1)/9_final.def \
+  && test -f $(BUILD)/signoff/$(1)/parasitics/$(2).spef && echo same),\
+  $(BUILD)/signoff/$(1)/parasitics/$(2).spef,$(FLAT_DIR)/$(1)_$(2).spef)
+
+$(FLAT_DIR)/orbg_tile_%.spef: $(BUILD)/orbg_tile/9_final.def scripts/flat_timing.tcl
+	@mkdir -p $(FLAT_DIR)
+	EXTRACT_DEF=$< EXTRACT_SPEF=$@ EXTRACT_LEFS="$(FLAT_LEFS_orbg_tile)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(RUN_PNR) -log $(FLAT_DIR)/extract_orbg_tile_$*.log scripts/flat_timing.tcl > /dev/null
+
+$(FLAT_DIR)/orbg_top_%.spef: $(BUILD)/orbg_top/9_final.def scripts/flat_timing.tcl
+	@mkdir -p $(FLAT_DIR)
+	EXTRACT_DEF=$< EXTRACT_SPEF=$@ EXTRACT_LEFS="$(FLAT_LEFS_orbg_top)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(RUN_PNR) -log $(FLAT_DIR)/extract_orbg_top_$*.log scripts/flat_timing.tcl > /dev/null
+
+.PHONY: flat $(addprefix flat-,$(FLAT_CORNERS))
+flat: $(addprefix flat-,$(FLAT_CORNERS))
+
+# one session a corner
+define flat_corner
+flat-$(1): $(call flat_spef,orbg_tile,$(FLAT_SPEF_$(1))) $(call flat_spef,orbg_top,$(FLAT_SPEF_$(1)))
+	@mkdir -p $(FLAT_DIR)
+	FLAT_CORNER=$(1) FLAT_DIR=$(FLAT_DIR) FLAT_LIBS="$(FLAT_LIBS_$(1))" FLAT_SDC=$(FLAT_SDC) \
+	  FLAT_EMPTY_CELLS="$(FILL_CELLS) $(TAP_CELL)" \
+	  TILE_NETLIST=$(BUILD)/orbg_tile/9_final.v TOP_NETLIST=$(BUILD)/orbg_top/9_final.v \
+	  TILE_SPEF=$$(word 1,$$^) TOP_SPEF=$$(word 2,$$^) \
+	  $(RUN_PNR) -log $(FLAT_DIR)/flat_$(1).log scripts/flat_timing.tcl > /dev/null \
+	  || { grep '^flat:' $(FLAT_DIR)/flat_$(1).log; exit 1; }
+	@grep '^flat:' $(FLAT_DIR)/flat_$(1).log
+	@cat $(FLAT_DIR)/flat_$(1).txt
+endef
+$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_corner,$(corner))))
+
+endif
