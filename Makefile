@@ -1,4 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
 BUILD := build
 
 include tools/tools.mk
@@ -12,12 +13,12 @@ ifndef LEVEL
 all: top
 
 tile:
-	$(MAKE) LEVEL=orbg_tile place views
+	$(MAKE) LEVEL=orbg_tile gds views
 
 top: tile
-	$(MAKE) LEVEL=orbg_top place
+	$(MAKE) LEVEL=orbg_top gds
 
-synth-% floorplan-% scan-% pdn-% place-% views-% check-% paths-% early-%:
+synth-% floorplan-% scan-% pdn-% place-% cts-% grt-% route-% final-% gds-% views-% image-% check-% paths-% early-%:
 	$(MAKE) LEVEL=orbg_$* $(firstword $(subst -, ,$@))
 
 else
@@ -38,16 +39,26 @@ export RTL_FILES SDC_FILE BLACKBOXES SYNTH_EFFORT
 export CORE_UTILIZATION PLACE_GROWTH CORE_MARGIN PIN_LAYER SIGNAL_LAYERS CLOCK_LAYERS
 export DIE_ASPECT DIE_MARGIN_X DIE_MARGIN_Y TILE_CHANNEL MACRO_HALO SRAM_GAP SRAM_STACK_GAP SLOT_PREFIX SLOT_WIDTH
 export SCAN_CHAINS SCAN_SYNC_FIRST PLACE_DENSITY PLACE_SEED
+export CORNERS TYPICAL_LIBS FAST_LIBS MACRO_SLOW_LIBS MACRO_FAST_LIBS
+export CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SINK_SLEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_NDR
+export CTS_DETACHED_MACROS CTS_DETACHED_PIN CTS_MACRO_BUFFER SETUP_MARGIN HOLD_MARGIN
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT ROUTE_ITERATIONS FILL_CELLS
 export SYNTH_LIBS := $(SLOW_LIBS)
 export LIBS := $(SLOW_LIBS)
 
-.PHONY: synth floorplan scan pdn place views check paths early
+.PHONY: synth floorplan scan pdn place cts grt route final gds views image check paths early
 synth: $(DIR)/1_synth.v
 floorplan: $(DIR)/2_floorplan.odb
 scan: $(DIR)/3_scan.odb
 pdn: $(DIR)/4_pdn.odb
 place: $(DIR)/5_place.odb
+cts: $(DIR)/6_cts.odb
+grt: $(DIR)/7_grt.odb
+route: $(DIR)/8_route.odb
+final: $(DIR)/9_final.odb
+gds: $(DIR)/final.gds
 views: $(DIR)/$(LEVEL).lef
+image: $(BUILD)/$(LEVEL).png
 
 # content stamps
 # A stage depends on the hash of its input files and settings, which is rewritten only when it changes,
@@ -96,18 +107,58 @@ $(DIR)/5_place.inputs: $(DIR)/4_pdn.odb FORCE
 $(DIR)/5_place.odb: $(DIR)/5_place.inputs
 	INPUT_DB=$(DIR)/4_pdn.odb $(RUN_PNR_PLACE) -log $(DIR)/5_place.log flow/place.tcl > /dev/null
 
-# abstract and timing views of a hardened block, one session a corner
+# clock tree, global and detailed route, fill, at the slow and fast corners
+CORNER_INPUTS := flow/corners.tcl $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_SLOW_LIBS) $(MACRO_FAST_LIBS) $(SDC_FILE)
+CORNER_SETTINGS := DONT_USE_CELLS CORNERS SIGNAL_LAYERS CLOCK_LAYERS SETUP_MARGIN HOLD_MARGIN ROUTE_THREADS
+
+$(DIR)/6_cts.inputs: $(DIR)/5_place.odb FORCE
+	$(call stamp,$< flow/cts.tcl $(CORNER_INPUTS),$(CORNER_SETTINGS) CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SINK_SLEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_NDR CTS_DETACHED_MACROS CTS_DETACHED_PIN CTS_MACRO_BUFFER)
+
+$(DIR)/6_cts.odb: $(DIR)/6_cts.inputs
+	INPUT_DB=$(DIR)/5_place.odb $(RUN_PNR_ROUTE) -log $(DIR)/6_cts.log flow/cts.tcl > /dev/null
+
+$(DIR)/7_grt.inputs: $(DIR)/6_cts.odb FORCE
+	$(call stamp,$< flow/grt.tcl $(CORNER_INPUTS),$(CORNER_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT)
+
+$(DIR)/7_grt.odb: $(DIR)/7_grt.inputs
+	INPUT_DB=$(DIR)/6_cts.odb $(RUN_PNR_ROUTE) -log $(DIR)/7_grt.log flow/grt.tcl > /dev/null
+
+$(DIR)/8_route.inputs: $(DIR)/7_grt.odb FORCE
+	$(call stamp,$< flow/route.tcl $(CORNER_INPUTS),$(CORNER_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_ITERATIONS)
+
+$(DIR)/8_route.odb: $(DIR)/8_route.inputs
+	INPUT_DB=$(DIR)/7_grt.odb $(RUN_PNR_ROUTE) -log $(DIR)/8_route.log flow/route.tcl > /dev/null
+
+$(DIR)/9_final.inputs: $(DIR)/8_route.odb FORCE
+	$(call stamp,$< flow/final.tcl $(CORNER_INPUTS),$(CORNER_SETTINGS) FILL_CELLS)
+
+$(DIR)/9_final.odb: $(DIR)/9_final.inputs
+	INPUT_DB=$(DIR)/8_route.odb $(RUN_PNR_ROUTE) -log $(DIR)/9_final.log flow/final.tcl > /dev/null
+
+# layout merged with the cells' own GDS
+# KLayout looks for a relative LEF path beside the DEF, so every LEF is given with its full path.
+$(DIR)/final.gds: $(DIR)/9_final.odb flow/gds.py $(GDS_FILES)
+	cp $(DIR)/9_final.def $(DIR)/final.def
+	LEF_FILES="$(abspath $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS))" GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' \
+	  $(PYTHON_EXE) flow/gds.py $(LEVEL) $(DIR)/final.def $@ $(GDS_FILES) > $(DIR)/final_gds.log 2>&1 || { cat $(DIR)/final_gds.log; exit 1; }
+
+# abstract and timing views of the routed block, one session a corner
 # The views are timed without the port drivers, which write_timing_model would count into every arc.
-$(DIR)/6_views.inputs: $(DIR)/5_place.odb FORCE
+$(DIR)/views.inputs: $(DIR)/9_final.odb FORCE
 	$(call stamp,$< flow/views.tcl $(LAYOUT_INPUTS) $(TYPICAL_LIBS) $(FAST_LIBS),$(LAYOUT_SETTINGS))
 
-$(DIR)/$(LEVEL).lef: $(DIR)/6_views.inputs
-	grep -v set_driving_cell $(SDC_FILE) > $(DIR)/6_views.sdc
+$(DIR)/$(LEVEL).lef: $(DIR)/views.inputs
+	grep -v set_driving_cell $(SDC_FILE) > $(DIR)/views.sdc
 	for corner in slow typical fast; do \
 	  case $$corner in slow) libs="$(SLOW_LIBS)";; typical) libs="$(TYPICAL_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
-	  INPUT_DB=$(DIR)/5_place.odb SDC_FILE=$(DIR)/6_views.sdc VIEW_CORNER=$$corner LIBS="$$libs" \
-	    $(RUN_PNR) -log $(DIR)/6_views_$$corner.log flow/views.tcl > /dev/null || exit 1; \
+	  INPUT_DB=$(DIR)/9_final.odb SDC_FILE=$(DIR)/views.sdc VIEW_CORNER=$$corner LIBS="$$libs" \
+	    $(RUN_PNR) -log $(DIR)/views_$$corner.log flow/views.tcl > /dev/null || exit 1; \
 	done
+
+# picture of the final layout
+$(BUILD)/$(LEVEL).png: $(DIR)/9_final.odb flow/image.tcl
+	LEF_FILES="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" DEF_FILE=$(DIR)/9_final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/image.tcl > $(DIR)/image.log 2>&1 || { tail $(DIR)/image.log; exit 1; }
 
 # floorplan and scan targets, and the named paths, on the placed design
 CHECK_DB ?= $(DIR)/5_place.odb
@@ -125,3 +176,7 @@ early: $(DIR)/5_place.odb
 	signoff run signoff/$(LEVEL).toml --early $(DIR)/5_place.def
 
 endif
+
+include tools/equiv.mk
+include tools/checks.mk
+include tools/flat.mk

@@ -3,6 +3,8 @@ SDC_FILE := constraints/orbg_tile.sdc
 BLACKBOXES :=
 MACRO_LEFS :=
 MACRO_LIBS :=
+MACRO_SLOW_LIBS :=
+MACRO_FAST_LIBS :=
 
 # floorplan
 FLOORPLAN_SCRIPT := flow/tile_floorplan.tcl
@@ -24,3 +26,26 @@ PDN_SCRIPT := flow/tile_pdn.tcl
 # placement
 PLACE_DENSITY := 0.70
 PLACE_SEED := 1
+
+# clock tree
+# The skew bound keeps the registers on the port paths within 30 ps of the mean arrival. A sink slew
+# of 75 ps at the slow corner is about 50 ps at the typical one.
+CTS_MAX_SKEW := 20
+CTS_MAX_SINK_SLEW := 75
+CTS_CLUSTER_SIZE := 24
+CTS_CLUSTER_DIAMETER := 20
+CTS_NDR := half
+CTS_DETACHED_MACROS :=
+CTS_DETACHED_PIN :=
+CTS_MACRO_BUFFER :=
+
+# timing repair
+# Hold gets 10 ps in hand, because flat timing at the top read hold inside a block 4 to 6 ps worse.
+SETUP_MARGIN := 10
+HOLD_MARGIN := 10
+
+# routing
+MIN_ROUTING_LAYER := M2
+MAX_ROUTING_LAYER := M6
+ROUTING_ADJUSTMENT := 0.25
+ROUTE_ITERATIONS := 64

@@ -4,6 +4,8 @@ BLACKBOXES := orbg_tile
 TILE_VIEWS := $(BUILD)/orbg_tile
 MACRO_LEFS := $(SRAM_LEF) $(TILE_VIEWS)/orbg_tile.lef
 MACRO_LIBS := $(TILE_VIEWS)/orbg_tile_slow.lib $(SRAM_LIB)
+MACRO_SLOW_LIBS := $(MACRO_LIBS)
+MACRO_FAST_LIBS := $(TILE_VIEWS)/orbg_tile_fast.lib $(SRAM_LIB)
 
 # floorplan
 FLOORPLAN_SCRIPT := flow/top_floorplan.tcl
@@ -32,3 +34,31 @@ PDN_SCRIPT := flow/top_pdn.tcl
 PLACE_THREADS := 8
 PLACE_DENSITY := 0.60
 PLACE_SEED := 1
+# clock tree
+# The tiles' own clock tree delay comes from their views, and the SRAMs are hung on the register tree.
+CTS_MAX_SKEW := 25
+CTS_MAX_SINK_SLEW := 75
+CTS_CLUSTER_SIZE := 24
+CTS_CLUSTER_DIAMETER := 20
+# Only the trunk gets the wider spacing, because leaf nets with it overflowed at the tiles' clock pins.
+CTS_NDR := root_only
+CTS_DETACHED_MACROS := fakeram7_128x64
+CTS_DETACHED_PIN := clk
+CTS_MACRO_BUFFER := BUFx4_ASAP7_75t_L
+
+# timing repair
+SETUP_MARGIN := 10
+HOLD_MARGIN := 10
+
+# routing
+ROUTE_THREADS := 8
+MIN_ROUTING_LAYER := M2
+MAX_ROUTING_LAYER := M7
+# The router needs little reserve here, and 0.25 to 0.08 left one to 57 gcell edges over.
+ROUTING_ADJUSTMENT := 0.05
+ROUTE_ITERATIONS := 64
+
+# final layout
+# The SRAM abstract ships without a layout, so its cell stays empty in the GDS.
+GDS_FILES += $(TILE_VIEWS)/final.gds
+GDS_ALLOW_EMPTY := fakeram.*

@@ -31,3 +31,14 @@ SRAM_LIB := $(LIB_DIR)/fakeram7_128x64.lib
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL*
 TAP_CELL := TAPCELL_ASAP7_75t_R
 TIE_CELLS := TIELOx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R
+
+# corners of the clock tree and routing stages
+CORNERS := slow fast
+
+# clock tree, in LVT for a shorter insertion delay
+CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
+
+# fill in each threshold flavour, decap first
+FILL_CELLS := DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*
+GDS_FILES := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)

@@ -7,3 +7,10 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,utilization_pc
 002c,orbg_top,place,31.8,0.0,31.7,,,62755,55311,51.4,4.6,002-top-first-placement.rst
 002d,orbg_top,place,22.9,0.0,35.2,,,62667,56845,51.3,5.0,002-top-first-placement.rst
 002e,orbg_top,place,25.4,0.0,33.4,,,62877,56095,51,3.7,002-top-first-placement.rst
+003a,orbg_tile,cts,32.4,0.0,10.0,,,2037,,67,,003-tile-routed.rst
+003b,orbg_tile,grt,31.3,0.0,13.0,0,,2059,,68,,003-tile-routed.rst
+003c,orbg_tile,final,33.8,0.0,13.0,0,0,2059,11026,67.6,0.5,003-tile-routed.rst
+004a,orbg_top,final,36.8,0.0,10.5,0,0,63219,63731,52,9.3,004-top-routed.rst
+004b,orbg_top,cts,28.1,0.0,9.7,,,62875,,51,,004-top-routed.rst
+004b,orbg_top,grt,13.1,0.0,10.0,0,,63391,,52,,004-top-routed.rst
+004b,orbg_top,final,20.7,0.0,9.2,0,0,63391,65039,52,7.3,004-top-routed.rst

@@ -36,6 +36,10 @@ sdc = ["constraints/orbg_tile.sdc"]
 name = "shift"
 sdc = ["constraints/orbg_tile.sdc"]
 
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
