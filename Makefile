@@ -18,6 +18,15 @@ tile:
 top: tile
 	$(MAKE) LEVEL=orbg_top gds
 
+# every level to GDS, then the sign-off command on each, the tile first, and the project's own checks
+.PHONY: signoff
+signoff: top
+	signoff run signoff/orbg_tile.toml -j 4
+	signoff run signoff/orbg_top.toml -j 4
+	$(MAKE) check-tile check-top paths-tile paths-top shift-tile shift-top reset-xcheck flat
+	python3 scripts/check_route.py orbg_tile
+	python3 scripts/check_route.py orbg_top
+
 synth-% floorplan-% scan-% pdn-% place-% cts-% grt-% route-% final-% gds-% views-% image-% check-% paths-% early-%:
 	$(MAKE) LEVEL=orbg_$* $(firstword $(subst -, ,$@))
 

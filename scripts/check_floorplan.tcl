@@ -168,6 +168,21 @@ if {[dict exists $target supply_layer]} {
   verdict supply_mesh [dict exists $supply_layers $layer] "supply wires on [lsort [dict keys $supply_layers]], target up to $layer"
 }
 
+# supply pins of every instance on a supply net
+set supply_pins 0
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+    incr supply_pins
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+      incr unconnected
+    }
+  }
+}
+verdict supply_connected [expr {$supply_pins > 0 && $unconnected == 0}] "$unconnected of $supply_pins instance supply pins off a supply net"
+
 # macros
 if {$level eq "orbg_top"} {
   set tiles {}
