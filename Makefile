@@ -166,7 +166,7 @@ $(DIR)/$(LEVEL).lef: $(DIR)/views.inputs
 
 # picture of the final layout
 $(BUILD)/$(LEVEL).png: $(DIR)/9_final.odb flow/image.tcl
-	LEF_FILES="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" DEF_FILE=$(DIR)/9_final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	LEF_FILES="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" DEF_FILE=$(DIR)/9_final.def IMAGE=$@ IMAGE_WIDTH=$(IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/image.tcl > $(DIR)/image.log 2>&1 || { tail $(DIR)/image.log; exit 1; }
 
 # floorplan and scan targets, and the named paths, on the placed design

@@ -42,3 +42,6 @@ CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
 # fill in each threshold flavour, decap first
 FILL_CELLS := DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*
 GDS_FILES := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+# layout pictures for the README
+IMAGE_WIDTH ?= 480

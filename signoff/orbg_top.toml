@@ -138,3 +138,7 @@ sources.VSS = [
   ["M9", 479.36, 119.0], ["M9", 479.36, 123.0], ["M9", 479.36, 127.0], ["M9", 479.36, 131.0],
   ["M9", 479.36, 219.0], ["M9", 479.36, 223.0], ["M9", 479.36, 227.0], ["M9", 479.36, 231.0],
 ]
+
+[[retimed]]
+registers = ["u_sorter.*"]
+reason = "synthesis merges the sorter's equal bin counts and constant bits from reset on, so the register comparison finds no partner for them; the equivalence checker proves the RTL equal to the synthesized netlist with registers matched freely (make equiv-top), and that netlist equal to the routed one register by register"
