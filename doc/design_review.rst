@@ -91,22 +91,23 @@ top-level testbench (tb/README.rst).
      - The generator's assertions that every batch up to the cap follows the
        one before in the next cycle and that every lane of a batch before the
        last is enabled unless its largest rank is n or above, the generator
-       unit testbench (tests/unit/run_generator.sh) at 8, 12, 13 and 16 tiles,
+       unit testbench (tests/unit/run_generator.sh) at every even count from 6 to 16 tiles,
        and ``test=workload``
    * - DR-8
      - A tile with a predecoded read address holds about 2,405 flip-flops, so
        two chains exceed 1,200 flip-flops each.
      - moderate
      - A tile has as many chains as the limit needs (three).
-     - scripts/check_floorplan.tcl (chain count and lengths). The scan shift
-       simulation is due in the next pass.
+     - scripts/check_floorplan.tcl (chain count and lengths: 797, 798 and 798
+       in the tile), and the scan shift simulation through every chain of
+       both levels (make shift-tile, shift-top)
    * - DR-9
      - At 16 tiles the first batch (queries 1 to 16) spans 14 runs, more than
        an expander sized for twelve can take.
      - moderate
      - The expander was replaced by the table, which holds every lane of
        every batch, so the number of runs in a batch no longer matters.
-     - The generator unit testbench at 8, 12, 13 and 16 tiles, which checks
+     - The generator unit testbench at every even count from 6 to 16 tiles, which checks
        every lane against its own enumeration of the query order, and the
        model's run report at 12 and 16 tiles (runs/generator_sizing.txt,
        widest batch 14 runs at 16)

@@ -340,7 +340,7 @@ lane of every batch, the release, the count and the captured ranks with its
 own enumeration of the query order. It covers caps from 1 to 3,072, code
 lengths from 1 to 128, codes not written, back-pressure on the result, and
 hits in the first and last lane of a batch and anywhere up to the cap. It
-passes at 8, 12, 13 and 16 tiles.
+passes at every even count from 6 to 16 tiles.
 
 Structure not kept
 ~~~~~~~~~~~~~~~~~~
