@@ -14,3 +14,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,utilization_pc
 004b,orbg_top,cts,28.1,0.0,9.7,,,62875,,51,,004-top-routed.rst
 004b,orbg_top,grt,13.1,0.0,10.0,0,,63391,,52,,004-top-routed.rst
 004b,orbg_top,final,20.7,0.0,9.2,0,0,63391,65039,52,7.3,004-top-routed.rst
+005,orbg_top,flat,20.7,0.0,10.2,0,0,,,,,005-flat-timing.rst
