@@ -40,7 +40,8 @@ commits have not changed.
 | clock-pin slew at TT | 60 ps | tile 19.7 ps, top 24.6 ps | 003, 004b |
 | scan chains | at most 1,200 flops | tile 3 of 798, top 65 of at most 933; every chain shifts end to end | check, shift |
 | placed cells | about 290,000 | 241,455 (top 65,039 and 16 tiles of 11,026) | 003c, 004b |
-| mutants | 26 of 30, 14 of 20 control | tile 30 and 20; top 28 and 19 (before the generator's last draw) | tile bench, top bench |
+| mutants | 26 of 30, 14 of 20 control | tile 30 and 20; top 28 and 19 | tile bench; top bench before the lanes case |
+| coverage | 90% of lines and branches | top 100% of 775 lines and 273 branches | top bench, before the lanes case |
 | equivalence | proved | RTL to synthesis to routed netlist at both levels | make equiv-tile, equiv-top |
 
 The planned size of 290,000 is not reached even at the largest accepted `TILES` of 16, so the
@@ -92,6 +93,11 @@ and equivalence tools, their versions and which of them runs each step are liste
   equivalence checker proves them.
 - The static drop at the top, 1.99% against 2%, leaves almost no margin.
 - Coverage is measured but does not yet join CI; RTL freeze is not declared.
+- Of the top's three surviving mutants, the two in the generator's largest-rank look-ahead are now
+  caught by the lanes case of the hits run (checked on copies of the RTL with each mutation made by
+  hand, not yet by a new draw of the sign-off command). The third, one spine slot's reset
+  synchronizer stuck released, reaches no output and stays listed as a miss: the valid and hit bits
+  that it clears are also cleared at their sources by synchronizers with the same inputs.
 - The project's own scripts for clock skew and insertion delay and for the IR-drop split are covered
   only by the sign-off command's own figures so far.
 - signoff/pending lists what fails in the last runs of the sign-off command.
