@@ -41,19 +41,38 @@ Run 004b is the same flow with both changes, on the netlist of the current RTL:
 Figure                      Tree       Global     Final      Sign-off
                                        route      (extracted)
 =========================== ========== ========== ========== ============
-Setup WNS slow (ps)         +28.1      +13.1      +20.7
-Setup WNS fast (ps)         +307.9     +293.4     +303.6
-Hold WNS slow (ps)          +30.6      +31.1      +31.3
-Hold WNS fast (ps)          +9.7       +10.0      +9.2
-TNS, setup and hold (ps)    0          0          0
+Setup WNS slow (ps)         +28.1      +13.1      +20.7      met
+Setup WNS fast (ps)         +307.9     +293.4     +303.6     met
+Hold WNS slow (ps)          +30.6      +31.1      +31.3      met
+Hold WNS fast (ps)          +9.7       +10.0      +9.2       met
+TNS, setup and hold (ps)    0          0          0          0
 Overflow (tracks)                      0
-Router and rule markers                           0
+Router and rule markers                           0          0
 Cell area (um2)             62,875     63,391     63,391
 Placed cells                                      65,039
 =========================== ========== ========== ========== ============
 
 The tree holds 1,661 buffers on core_clk (10,065 sinks) and 211 on fabric_clk (937 sinks). Fill
-placed 202,069 decap and filler cells, and 7.3% of the placed cells are SLVT. A sign-off run of the
-clocks and ir checks alone on 004b passed with 24.6 ps of clock-pin slew at the typical corner, 50 ps
-of skew, 17 ps between the registers on port paths and a drop of 1.99% (13.9 mV), which leaves almost
-no margin against the limit of 2%.
+placed 202,069 decap and filler cells, and 7.3% of the placed cells are SLVT. The whole sign-off run
+of 004b (``--record``) passed clocks with 24.6 ps of clock-pin slew at the typical corner, 50 ps of skew
+and 17 ps between the registers on port paths, and ir with a drop of 1.99% (13.9 mV), which leaves
+almost no margin against the limit of 2%. Slack, lvs, equiv, routing, macros, grid and gatesim passed
+too. The RTL comparison still fails on the sorter's registers, which the layout does not touch::
+
+  PASS  ir           2 of 2 items passed, 1380 s
+  PASS  routing      6 of 6 items passed, 1421 s
+  FAIL  rtl          5 of 6 items passed, 1468 s
+          fail registers: 660 of 11369 registers' next states differ from the RTL:
+          u_sorter.g_buffer[0].g_bin[10].bin_q[0], ... and 655 more
+          note: 12 registers of the final netlist have no partner: u_sorter.below_q[31][0], ...
+
+Synthesis merges those registers of the sorter, which the equivalence checker proves (RTL against
+the synthesized netlist with registers matched freely, then that netlist against the routed one
+register by register, ``make equiv-top``). With the sorter listed under ``[[retimed]]`` a run of the
+rtl check alone on 004b passed::
+
+  PASS  rtl          6 of 6 items passed, 249 s
+
+The whole run of 004b ended before its mutants, drc and levels checks had finished, so the top has no
+verdict of a whole run yet. A separate run of drc, levels and rtl was started on the same layout;
+its drc and levels checks had not ended when this record was written, after more than 30 minutes.
