@@ -85,7 +85,7 @@ y = 25 + 50r um. A bump is VDD where k + r is even and VSS where it is odd.
      - 5.76, 92.16, 178.56, 264.96, 351.36, 437.76
 
 Each bump is a 16 um pad centred on a pair of M9 straps, 1.6 um wide, with the
-VSS strap 3.2 um west of the VDD strap and a pair every 21.6 um. The columns
+VSS strap 3.2 um west of the VDD strap and a pair every 7.2 um. The columns
 move with the die width if ``TILES`` changes. The static IR drop inside the
 block is at most 3% per rail from these bumps inward (1% in the tile and 2% at
 the top).

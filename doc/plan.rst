@@ -852,7 +852,7 @@ Power grid
    * - M8, M9
      - top
      - 1.6 um
-     - 21.6 um
+     - 7.2 um
      - mesh over the whole die, fed on M9 at the bumps
 
 The top's M9 mesh is fed at the bump positions given in the integration notes.
