@@ -50,13 +50,13 @@ signoff_run() {
 top_function_lane() {
   lane=b
   sequence=0
-  limit=4800 step top_function signoff_run signoff/orbg_top.toml --only lock,design,bench,mutants --out build/ci/top_function
+  limit=4800 step top_function signoff_run signoff/orbg_top.toml --only lock,design,bench,mutants,coverage --out build/ci/top_function
 }
 
 function_lane() {
   lane=a
   sequence=0
-  step tile_function signoff_run signoff/orbg_tile.toml --only lock,design,bench,mutants --out build/ci/tile_function
+  step tile_function signoff_run signoff/orbg_tile.toml --only lock,design,bench,mutants,coverage --out build/ci/tile_function
   step model python3 tests/model/test_model.py
   for bench in tests/unit/run_*.sh; do
     name=$(basename "$bench" .sh)

@@ -53,7 +53,7 @@ The test command, which CI runs through `.ci/run`, is
 
     bash scripts/ci.sh
 
-It runs the sign-off command's function checks (lock, design, bench, mutants) at both levels, the
+It runs the sign-off command's function checks (lock, design, bench, mutants, coverage) at both levels, the
 model's tests and the unit benches, the flow at full size through detailed routing at both levels, the
 early sign-off on each placed design, the equivalence of each level's last netlist with its RTL, the
 floorplan and scan check, the named-path report, the scan shift simulation and the four-state reset
