@@ -45,4 +45,35 @@ flat-$(1): $(call flat_spef,orbg_tile,$(FLAT_SPEF_$(1))) $(call flat_spef,orbg_t
 endef
 $(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_corner,$(corner))))
 
+# clock tree of each level, one session a corner
+# The limits are in ps. The insertion delay is bounded at the slow corner only.
+CLOCKS_DIR := $(BUILD)/clocks
+CLOCKS_LEVELS := tile top
+CLOCKS_LIMITS := CLOCKS_TILE_SKEW=30 CLOCKS_CORE_SKEW=60 CLOCKS_FABRIC_SKEW=60 CLOCKS_TILE_OFFSET=30
+CLOCKS_MAX_INSERTION_slow := 400
+CLOCKS_MAX_INSERTION_fast := none
+CLOCKS_SDC_tile := constraints/orbg_tile.sdc
+CLOCKS_SDC_top := constraints/orbg_top.sdc
+
+.PHONY: clocks $(addprefix clocks-,$(CLOCKS_LEVELS))
+clocks: $(addprefix clocks-,$(CLOCKS_LEVELS))
+
+# the parasitics are those of the flat timing run
+define clocks_corner
+.PHONY: clocks-$(1)-$(2)
+clocks-$(1): clocks-$(1)-$(2)
+clocks-$(1)-$(2): $(call flat_spef,orbg_tile,$(FLAT_SPEF_$(2))) $(if $(filter top,$(1)),$(call flat_spef,orbg_top,$(FLAT_SPEF_$(2))))
+	@mkdir -p $(CLOCKS_DIR)
+	@rm -f $(CLOCKS_DIR)/$(1)_$(2).txt
+	CLOCKS_LEVEL=$(1) CLOCKS_CORNER=$(2) CLOCKS_DIR=$(CLOCKS_DIR) CLOCKS_LIBS="$(FLAT_LIBS_$(2))" \
+	  CLOCKS_SDC=$(CLOCKS_SDC_$(1)) CLOCKS_EMPTY_CELLS="$(FILL_CELLS) $(TAP_CELL)" \
+	  $(CLOCKS_LIMITS) CLOCKS_MAX_INSERTION=$(CLOCKS_MAX_INSERTION_$(2)) \
+	  TILE_NETLIST=$(BUILD)/orbg_tile/9_final.v TILE_SPEF=$$(word 1,$$^) \
+	  $(if $(filter top,$(1)),TOP_NETLIST=$(BUILD)/orbg_top/9_final.v TOP_SPEF=$$(word 2,$$^)) \
+	  $(RUN_PNR) -log $(CLOCKS_DIR)/$(1)_$(2).log scripts/clock_tree.tcl > /dev/null \
+	  || { cat $(CLOCKS_DIR)/$(1)_$(2).txt 2> /dev/null || grep '^clocks:' $(CLOCKS_DIR)/$(1)_$(2).log; exit 1; }
+	@cat $(CLOCKS_DIR)/$(1)_$(2).txt
+endef
+$(foreach level,$(CLOCKS_LEVELS),$(foreach corner,$(FLAT_CORNERS),$(eval $(call clocks_corner,$(level),$(corner)))))
+
 endif
