@@ -878,6 +878,36 @@ other domain are bounded by one core period, and hold is not checked on them,
 because an entry is read only after its write pointer has passed the
 synchronizer.
 
+Each level's tree is built after placement and measured after routing, at the
+slow and fast corners with extracted parasitics, as the arrival of the rising
+edge at every flip-flop's clock pin from the clock port. The top is measured
+flat, with every tile's own tree in place, because the top's tree is balanced
+against the insertion delay inside the tiles. Clock gates and SRAM clock pins
+are reported but not bounded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Figure
+     - Limit
+     - Corners
+   * - ``core_clk`` skew inside the tile
+     - 30 ps
+     - slow, fast
+   * - ``core_clk`` skew over the top's and the tiles' flip-flops
+     - 60 ps
+     - slow, fast
+   * - ``fabric_clk`` skew
+     - 60 ps
+     - slow, fast
+   * - each tile's mean arrival against that of the top's own flip-flops
+     - 30 ps
+     - slow, fast
+   * - largest insertion delay of each clock
+     - 400 ps
+     - slow
+
 Tile port budgets
 -----------------
 
