@@ -16,7 +16,7 @@ tile:
 	$(MAKE) LEVEL=orbg_tile gds views
 
 top: tile
-	$(MAKE) LEVEL=orbg_top gds
+	$(MAKE) LEVEL=orbg_top gds views
 
 # every level to GDS, then the sign-off command on each, the tile first, and the project's own checks
 .PHONY: signoff
@@ -26,6 +26,12 @@ signoff: top
 	$(MAKE) check-tile check-top paths-tile paths-top shift-tile shift-top reset-xcheck flat
 	python3 scripts/check_route.py orbg_tile
 	python3 scripts/check_route.py orbg_top
+
+# hand-off views of both levels, the tile first
+.PHONY: handoff
+handoff:
+	$(MAKE) LEVEL=orbg_tile handoff
+	$(MAKE) LEVEL=orbg_top handoff
 
 synth-% floorplan-% scan-% pdn-% place-% cts-% grt-% route-% final-% gds-% views-% image-% check-% paths-% early-%:
 	$(MAKE) LEVEL=orbg_$* $(firstword $(subst -, ,$@))
@@ -153,16 +159,66 @@ $(DIR)/final.gds: $(DIR)/9_final.odb flow/gds.py $(GDS_FILES)
 
 # abstract and timing views of the routed block, one session a corner
 # The views are timed without the port drivers, which write_timing_model would count into every arc.
+# Hardened blocks are timed by their view of the same corner, and the SRAM by its typical view at every corner.
 $(DIR)/views.inputs: $(DIR)/9_final.odb FORCE
-	$(call stamp,$< flow/views.tcl $(LAYOUT_INPUTS) $(TYPICAL_LIBS) $(FAST_LIBS),$(LAYOUT_SETTINGS))
+	$(call stamp,$< flow/views.tcl $(LAYOUT_INPUTS) $(TYPICAL_LIBS) $(FAST_LIBS) $(MACRO_TYPICAL_LIBS) $(MACRO_FAST_LIBS),$(LAYOUT_SETTINGS))
 
 $(DIR)/$(LEVEL).lef: $(DIR)/views.inputs
 	grep -v set_driving_cell $(SDC_FILE) > $(DIR)/views.sdc
 	for corner in slow typical fast; do \
-	  case $$corner in slow) libs="$(SLOW_LIBS)";; typical) libs="$(TYPICAL_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
-	  INPUT_DB=$(DIR)/9_final.odb SDC_FILE=$(DIR)/views.sdc VIEW_CORNER=$$corner LIBS="$$libs" \
+	  case $$corner in \
+	    slow) libs="$(SLOW_LIBS)"; macros="$(MACRO_SLOW_LIBS)";; \
+	    typical) libs="$(TYPICAL_LIBS)"; macros="$(MACRO_TYPICAL_LIBS)";; \
+	    fast) libs="$(FAST_LIBS)"; macros="$(MACRO_FAST_LIBS)";; \
+	  esac; \
+	  INPUT_DB=$(DIR)/9_final.odb SDC_FILE=$(DIR)/views.sdc VIEW_CORNER=$$corner LIBS="$$libs" MACRO_LIBS="$$macros" \
 	    $(RUN_PNR) -log $(DIR)/views_$$corner.log flow/views.tcl > /dev/null || exit 1; \
 	done
+
+# hand-off views
+# The integrator's files are copied or written into a folder of their own, with a manifest of their
+# hashes. The Liberty sessions run one a corner, each against the corner before it.
+HANDOFF_DIR := $(BUILD)/handoff/$(LEVEL)
+HANDOFF_WORK := $(BUILD)/handoff/work/$(LEVEL)
+HANDOFF_VIEWS := $(DIR)/$(LEVEL).lef $(foreach corner,slow typical fast,$(DIR)/$(LEVEL)_$(corner).lib)
+HANDOFF_FILES := $(LEVEL).gds $(notdir $(HANDOFF_VIEWS)) $(LEVEL).v $(LEVEL)_slow.spef $(LEVEL)_fast.spef \
+  $(LEVEL)_func.sdc $(LEVEL)_shift.sdc
+
+define handoff_check
+	@cd $(HANDOFF_DIR) && for file in $(HANDOFF_FILES); do \
+	  test -s $$file || { echo "handoff: FAIL $(HANDOFF_DIR)/$$file is missing or empty"; exit 1; }; \
+	done
+endef
+
+$(HANDOFF_WORK)/handoff.inputs: $(DIR)/final.gds $(DIR)/$(LEVEL).lef FORCE
+	@mkdir -p $(HANDOFF_WORK)
+	$(call stamp,$(DIR)/9_final.odb $(DIR)/9_final.v $(DIR)/final.gds $(HANDOFF_VIEWS) $(DIR)/views.sdc flow/handoff.tcl $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS) PIN_LAYER)
+
+$(HANDOFF_DIR)/MANIFEST: $(HANDOFF_WORK)/handoff.inputs
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(DIR)/final.gds $(HANDOFF_DIR)/$(LEVEL).gds
+	cp $(DIR)/9_final.v $(HANDOFF_DIR)/$(LEVEL).v
+	cp $(HANDOFF_VIEWS) $(HANDOFF_DIR)
+	INPUT_DB=$(DIR)/9_final.odb VIEW_SDC=$(DIR)/views.sdc HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
+	  $(RUN_PNR) -log $(HANDOFF_WORK)/layout.log flow/handoff.tcl > /dev/null \
+	  || { grep '^handoff:' $(HANDOFF_WORK)/layout.log; exit 1; }
+	@grep '^handoff:' $(HANDOFF_WORK)/layout.log
+	slower=; for corner in slow typical fast; do \
+	  VIEW_CORNER=$$corner VIEW_SLOWER=$$slower LAYOUT_CORNER=slow HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
+	    $(RUN_PNR) -log $(HANDOFF_WORK)/liberty_$$corner.log flow/handoff.tcl > /dev/null; \
+	  status=$$?; grep '^handoff:' $(HANDOFF_WORK)/liberty_$$corner.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	  slower=$(HANDOFF_WORK)/clock_to_output_$$corner.txt; \
+	done
+	$(handoff_check)
+	cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_FILES) > MANIFEST.new && mv MANIFEST.new MANIFEST
+
+.PHONY: handoff
+handoff: $(HANDOFF_DIR)/MANIFEST
+	$(handoff_check)
+	@cd $(HANDOFF_DIR) && sha256sum --quiet --check MANIFEST || { echo "handoff: FAIL $(HANDOFF_DIR) differs from its MANIFEST"; exit 1; }
+	@echo "handoff: $(HANDOFF_DIR) holds the $(words $(HANDOFF_FILES)) files of its MANIFEST"
 
 # picture of the final layout
 $(BUILD)/$(LEVEL).png: $(DIR)/9_final.odb flow/image.tcl

@@ -132,3 +132,88 @@ edges and 5.4 um from the north and south edges. The
 SoC routes no signal over the block on any layer, because M2 to M7 carry its
 signals and M8 and M9 its mesh, and an instance placed MX has its bumps
 mirrored with it.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views of both levels from the routed layouts into
+``build/handoff/orbg_tile`` and ``build/handoff/orbg_top``. Each folder holds
+the files below, named after its level, and a ``MANIFEST`` with the SHA-256
+hash of each. The top's views time each tile by the tile's Liberty view of
+the same corner and each SRAM by the platform's Liberty, which has a typical
+corner only. The views of both levels are needed, because the top's netlist,
+GDS and parasitics hold the tiles as cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - File
+     - Contents
+   * - ``<level>.gds``
+     - the layout merged with the cells' GDS. The top's holds the tile
+       layout, and its SRAM cells are empty, because the SRAM abstract has
+       no layout.
+   * - ``<level>.lef``
+     - the abstract, with every signal pin where the layout has it, the
+       supply pins and the used layers blocked over the whole die
+   * - ``<level>_slow.lib``
+     - the timing model at SS, 0.63 V, 100 C
+   * - ``<level>_typical.lib``
+     - the timing model at TT, 0.70 V, 25 C
+   * - ``<level>_fast.lib``
+     - the timing model at FF, 0.77 V, 0 C
+   * - ``<level>.v``
+     - the routed netlist
+   * - ``<level>_slow.spef``, ``<level>_fast.spef``
+     - the parasitics of the routed layout, with the via resistances
+   * - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - the constraints of each mode, as plain commands
+
+The timing models are written in functional mode, without the port drivers
+and without the derates for on-chip variation, which the SoC applies. Every
+clock-to-output arc includes the block's clock tree. The platform's
+extraction rules describe one process corner, so the two SPEF files are the
+same extraction and the corners differ only in the Liberty views.
+
+The SDC of a mode is written by the timer from ``constraints/<level>.sdc``
+read in that mode, so it needs no mode variable. The port budgets in it are
+given against a register clock pin at the mean clock arrival of the routed
+layout (``-reference_pin``), and the clocks are propagated.
+
+Each view is checked as it is written:
+
+* the written SDC of each mode gives the same worst setup and hold slack as
+  the project's SDC, over all paths, from the inputs and to the outputs.
+* every port is a pin of each timing model in the same direction. Every output
+  has a clock-to-output arc, every clock a clock tree arc and every input,
+  except one held constant in functional mode, a setup check.
+* at the slow corner every output's clock-to-output is within 2% of the routed
+  layout's, and it falls from slow to typical to fast.
+* every signal pin of the abstract has the shape of the layout's pin, on M4
+  at the top and M5 in the tile, on the edge that the floorplan gives it. The
+  supply pins reach M9 at the top and M6 in the tile.
+
+The top's grid names no pin layer, so its supply pins in the abstract hold the
+whole grid from M1 to M9. The SoC connects them on M9 only, at the bumps.
+
+The clock-to-output of the top's outputs, with a load of 10 fF, is given
+below. The core chains' scan outputs have three core cycles in functional
+mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Outputs
+     - Slow (ps)
+     - Typical (ps)
+     - Fast (ps)
+   * - stream outputs and the fabric chain's ``scan_out``, on ``fabric_clk``
+     - 530.1 to 823.7
+     - 380.0 to 570.6
+     - 295.7 to 429.6
+   * - the core chains' ``scan_out``, on ``core_clk``
+     - 606.6 to 1,898.8
+     - 444.2 to 1,298.7
+     - 353.4 to 964.4

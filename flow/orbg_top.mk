@@ -5,6 +5,7 @@ TILE_VIEWS := $(BUILD)/orbg_tile
 MACRO_LEFS := $(SRAM_LEF) $(TILE_VIEWS)/orbg_tile.lef
 MACRO_LIBS := $(TILE_VIEWS)/orbg_tile_slow.lib $(SRAM_LIB)
 MACRO_SLOW_LIBS := $(MACRO_LIBS)
+MACRO_TYPICAL_LIBS := $(TILE_VIEWS)/orbg_tile_typical.lib $(SRAM_LIB)
 MACRO_FAST_LIBS := $(TILE_VIEWS)/orbg_tile_fast.lib $(SRAM_LIB)
 
 # floorplan
