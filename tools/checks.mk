@@ -19,6 +19,36 @@ shift-tile shift-top: shift-%:
 reset-xcheck:
 	FLOW_HOME=$(FLOW_HOME) scripts/reset_xcheck.sh
 
+
+# static drop of each level at the typical corner, and of both together at every tile
+# The activity is the workload's on the final netlist, left by the sign-off run of each level.
+IR_DIR := $(BUILD)/irsplit
+IR_VOLTS := 0.7
+IR_LEFS_tile := $(TECH_LEF) $(SC_LEFS)
+IR_LEFS_top := $(TECH_LEF) $(SC_LEFS) $(SRAM_LEF) $(BUILD)/orbg_tile/orbg_tile.lef
+IR_LIBS_tile := $(TYPICAL_LIBS)
+IR_LIBS_top := $(TYPICAL_LIBS) $(SRAM_LIB) $(BUILD)/orbg_tile/orbg_tile_typical.lib
+IR_INPUTS_top := IR_SOURCES=signoff/orbg_top.toml IR_TILE_RESULT=$(IR_DIR)/orbg_tile.txt
+
+.PHONY: ir-split ir-split-tile ir-split-top
+ir-split: ir-split-tile ir-split-top
+ir-split-top: ir-split-tile
+
+# one session a level, the tile first, because the top takes the tile's power and drop
+define ir_split_level
+ir-split-$(1):
+	@mkdir -p $(IR_DIR)
+	IR_LEVEL=orbg_$(1) IR_DIR=$(IR_DIR) IR_VOLTS=$(IR_VOLTS) \
+	  IR_ACTIVITY_FILE=$(BUILD)/signoff/orbg_$(1)/activity/activity.tcl \
+	  IR_LEFS="$(IR_LEFS_$(1))" IR_LIBS="$(IR_LIBS_$(1))" IR_DB=$(BUILD)/orbg_$(1)/9_final.odb \
+	  IR_SDC=constraints/orbg_$(1).sdc IR_LIMITS=signoff/orbg_$(1).limits.toml $(IR_INPUTS_$(1)) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(RUN_PNR) -log $(IR_DIR)/orbg_$(1).log scripts/ir_split.tcl > /dev/null \
+	  || { cat $(IR_DIR)/orbg_$(1).txt 2> /dev/null || tail -n 3 $(IR_DIR)/orbg_$(1).log; exit 1; }
+	@cat $(IR_DIR)/orbg_$(1).txt
+endef
+$(foreach level,tile top,$(eval $(call ir_split_level,$(level))))
+
 else
 
 # the newest netlist of this level and of the hardened tile, placed until they are routed
