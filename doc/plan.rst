@@ -860,6 +860,15 @@ Because the drops of the two levels add, the static IR-drop limit of 3% per
 rail is shared as 1% inside the tile and 2% at the top. Each SRAM counts as
 2 mW.
 
+The split is measured on the routed layouts at the typical corner and 0.70 V,
+with the activity of the workload run on each level's final netlist. The tile
+is fed at its M6 supply pins and the top only at the bump points, with every
+tile instance drawing the tile's power and every SRAM 2 mW. At every tile
+instance, the top's worst drop at the tile's pins plus the tile's own worst
+drop must stay within 3% on each rail. The sign-off command's figure for the
+top reads higher, because it counts each SRAM at its Liberty power and the
+2 mW together.
+
 Clocking
 --------
 
