@@ -46,17 +46,18 @@ signoff_run() {
 
 # sources, benches and models
 # These lanes need no layout, so they run beside the flow. The top's mutants take longest, most of it in
-# building the mutated bench, so they have a lane of their own.
+# building the mutated bench, so they have a lane of their own, and the top's coverage runs in the other.
 top_function_lane() {
   lane=b
   sequence=0
-  limit=4800 step top_function signoff_run signoff/orbg_top.toml --only lock,design,bench,mutants,coverage --out build/ci/top_function
+  limit=4800 step top_function signoff_run signoff/orbg_top.toml --only lock,design,bench,mutants --out build/ci/top_function
 }
 
 function_lane() {
   lane=a
   sequence=0
   step tile_function signoff_run signoff/orbg_tile.toml --only lock,design,bench,mutants,coverage --out build/ci/tile_function
+  step top_coverage signoff_run signoff/orbg_top.toml --only coverage --out build/ci/top_coverage
   step model python3 tests/model/test_model.py
   for bench in tests/unit/run_*.sh; do
     name=$(basename "$bench" .sh)
