@@ -119,6 +119,10 @@ timed on ``fabric_clk``. A tile holds 2,393 flip-flops, so a tile chain is
 about 798 long. The lengths of the top chains follow from synthesis.
 ``scan_in`` is on the west edge and ``scan_out`` on the east edge.
 
+The SoC must ignore ``scan_out`` in functional operation, because its paths
+are timed over three cycles of their clock in ``func`` and in full only in
+``shift``.
+
 Placement
 ---------
 
