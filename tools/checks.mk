@@ -19,6 +19,20 @@ shift-tile shift-top: shift-%:
 reset-xcheck:
 	FLOW_HOME=$(FLOW_HOME) scripts/reset_xcheck.sh
 
+# functional-mode scan paths of the top, flat across the tiles, for the multicycle paths of its SDC
+SCAN_PATHS_DIR := $(BUILD)/scanpaths
+
+.PHONY: scan-paths
+scan-paths: $(BUILD)/orbg_tile/9_final.v $(BUILD)/orbg_top/9_final.v
+	@mkdir -p $(SCAN_PATHS_DIR)
+	@rm -f $(SCAN_PATHS_DIR)/scan_paths.txt
+	SCAN_PATHS_DIR=$(SCAN_PATHS_DIR) SCAN_PATHS_LIBS="$(SLOW_LIBS) $(SRAM_LIB)" SCAN_PATHS_SDC=constraints/orbg_top.sdc \
+	  SCAN_PATHS_EMPTY_CELLS="$(FILL_CELLS) $(TAP_CELL)" \
+	  TILE_NETLIST=$(BUILD)/orbg_tile/9_final.v TOP_NETLIST=$(BUILD)/orbg_top/9_final.v \
+	  $(RUN_PNR) -log $(SCAN_PATHS_DIR)/scan_paths.log scripts/scan_paths.tcl > /dev/null \
+	  || { cat $(SCAN_PATHS_DIR)/scan_paths.txt 2> /dev/null || tail -n 3 $(SCAN_PATHS_DIR)/scan_paths.log; exit 1; }
+	@cat $(SCAN_PATHS_DIR)/scan_paths.txt
+
 
 # static drop of each level at the typical corner, and of both together at every tile
 # The activity is the workload's on the final netlist, left by the sign-off run of each level.
