@@ -19,13 +19,22 @@ top: tile
 	$(MAKE) LEVEL=orbg_top gds views
 
 # every level to GDS, then the sign-off command on each, the tile first, and the project's own checks
+# Every step runs even after a failure, so that one run lists every miss, and the target fails at the end.
+# Only the project checks' line calls make, so that make -n runs no sign-off. The drop split reads the
+# workload activity that each level's sign-off run leaves.
+SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
+
 .PHONY: signoff
 signoff: top
-	signoff run signoff/orbg_tile.toml -j 4
-	signoff run signoff/orbg_top.toml -j 4
-	$(MAKE) check-tile check-top paths-tile paths-top shift-tile shift-top reset-xcheck flat
-	python3 scripts/check_route.py orbg_tile
-	python3 scripts/check_route.py orbg_top
+	@mkdir -p $(BUILD)
+	@rm -f $(SIGNOFF_FAILED)
+	signoff run signoff/orbg_tile.toml -j 4 || echo "sign-off run of orbg_tile" >> $(SIGNOFF_FAILED)
+	signoff run signoff/orbg_top.toml -j 4 || echo "sign-off run of orbg_top" >> $(SIGNOFF_FAILED)
+	$(MAKE) -k check-tile check-top paths-tile paths-top shift-tile shift-top reset-xcheck flat clocks ir-split \
+	  scan-paths handoff || echo "project checks" >> $(SIGNOFF_FAILED)
+	python3 scripts/check_route.py orbg_tile || echo "route check of orbg_tile" >> $(SIGNOFF_FAILED)
+	python3 scripts/check_route.py orbg_top || echo "route check of orbg_top" >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed:"; sed 's/^/  /' $(SIGNOFF_FAILED); exit 1; fi
 
 # hand-off views of both levels, the tile first
 .PHONY: handoff
