@@ -18,8 +18,12 @@ foreach inst [$block getInsts] {
 # clock tree
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+set slew_aim {}
+if {[info exists ::env(CTS_MAX_SLEW)] && $::env(CTS_MAX_SLEW) ne ""} {
+  set slew_aim [list -max_slew $::env(CTS_MAX_SLEW)]
+}
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
-  -max_skew $::env(CTS_MAX_SKEW) -max_sink_slew $::env(CTS_MAX_SINK_SLEW) \
+  -max_skew $::env(CTS_MAX_SKEW) -max_sink_slew $::env(CTS_MAX_SINK_SLEW) {*}$slew_aim \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -apply_ndr $::env(CTS_NDR)
 

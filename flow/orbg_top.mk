@@ -37,6 +37,12 @@ PLACE_DENSITY := 0.60
 PLACE_SEED := 1
 # clock tree
 # The tiles' own clock tree delay comes from their views, and the SRAMs are hung on the register tree.
+# The far tiles set the insertion delay, because their registers sit 170 ps behind the pin. The tree is
+# built from SLVT buffers, and aims at the 60 ps slew limit in place of the libraries' 37.5 ps, which
+# spaces the trunk buffers further apart.
+CTS_BUFFERS := BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_SL
+CTS_MAX_SLEW := 60
 CTS_MAX_SKEW := 25
 CTS_MAX_SINK_SLEW := 75
 CTS_CLUSTER_SIZE := 24
