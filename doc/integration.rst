@@ -25,9 +25,26 @@ Clocks
      - the clock of both stream partners
 
 The block treats the two clocks as asynchronous and needs no phase relation
-between them, although both are multiples of the sample rate. Both must run
-while either reset is asserted. In scan shift both are driven at 100 MHz or
-slower.
+between them, although both are multiples of the sample rate. The insertion
+delay from each clock pin to the registers, measured on the layout of run 006
+with the tiles' registers included, is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Clock
+     - Slow corner (ps)
+     - Fast corner (ps)
+   * - ``core_clk``
+     - 344.6 to 388.3
+     - 222.1 to 262.5
+   * - ``fabric_clk``
+     - 222.9 to 231.3
+     - 149.4 to 160.9
+
+Both clocks must run while either reset is asserted. In scan shift both are
+driven at 100 MHz or slower.
 
 Resets
 ------
@@ -202,7 +219,7 @@ The top's grid names no pin layer, so its supply pins in the abstract hold the
 whole grid from M1 to M9. The SoC connects them on M9 only, at the bumps.
 
 The clock-to-output of the top's outputs, with a load of 10 fF, is given
-below. The core chains' scan outputs have three core cycles in functional
+below for the layout of run 006. The core chains' scan outputs have three core cycles in functional
 mode.
 
 .. list-table::
@@ -214,10 +231,10 @@ mode.
      - Typical (ps)
      - Fast (ps)
    * - stream outputs and the fabric chain's ``scan_out``, on ``fabric_clk``
-     - 530.1 to 823.7
-     - 380.0 to 570.6
-     - 295.7 to 429.6
+     - 507.2 to 782.5
+     - 368.1 to 551.4
+     - 291.6 to 423.4
    * - the core chains' ``scan_out``, on ``core_clk``
-     - 606.6 to 1,898.8
-     - 444.2 to 1,298.7
-     - 353.4 to 964.4
+     - 531.5 to 1,802.7
+     - 397.6 to 1,228.6
+     - 324.1 to 911.8
