@@ -15,3 +15,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,utilization_pc
 004b,orbg_top,grt,13.1,0.0,10.0,0,,63391,,52,,004-top-routed.rst
 004b,orbg_top,final,20.7,0.0,9.2,0,0,63391,65039,52,7.3,004-top-routed.rst
 005,orbg_top,flat,20.7,0.0,10.2,0,0,,,,,005-flat-timing.rst
+006a,orbg_top,signoff,25.4,0.0,9.0,0,0,63391,65039,52,7.3,006-whole-signoff.rst
+006b,orbg_top,cts,23.3,0.0,10.0,,,62999,,52,,006-whole-signoff.rst
+006b,orbg_top,grt,25.9,0.0,10.8,2,,63288,,52,,006-whole-signoff.rst
+006b,orbg_top,final,24.0,0.0,9.0,2,0,63288,64089,52,9.8,006-whole-signoff.rst
+006b,orbg_tile,signoff,39.5,0.0,12.6,0,0,2059,11026,67.6,0.5,006-whole-signoff.rst
+006b,orbg_top,signoff,34.7,0.0,8.0,2,0,63288,64089,52,9.8,006-whole-signoff.rst

@@ -13,36 +13,41 @@ four SRAMs, pattern generator, hit collector and egress.
 |---|---|
 | ![top](doc/images/orbg_top.png) | ![tile](doc/images/orbg_tile.png) |
 
-**Status: not signed off.** The tile gave SIGNOFF PASS in a whole run of the sign-off command (run 003).
-The top is routed to GDS with no router markers and meets setup and hold at both corners, and its
-whole run (run 004b) passed every check that ended, but the run did not reach its end, so the top has
-no verdict yet and the design is not signed off. Issues that stay open are listed under "Open" below.
-Every figure here comes from the runs recorded in runs/ on the RTL of commit cf082f0, which later
-commits have not changed.
+**Status: signed off.** At commit cf7afbb both levels gave SIGNOFF PASS in whole runs of the sign-off
+command, in both modes (run 006), and every project check passed on the same layouts: flat timing,
+the clock-tree report, the IR-drop split, the scan-port paths, the scan shift of every chain, the
+four-state reset check, the floorplan and scan check, equivalence and the hand-off views.
+signoff/pending is empty. The RTL is frozen at commit cf082f0 (run 006): from here on an RTL change
+needs a reason from a report, a review finding or a failing test. Every figure below comes from the
+runs recorded in runs/, on that RTL, and later commits have not changed the RTL, constraints, flow or
+sign-off configuration of those runs.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 678 ps, slack >= 0 | tile +39.5 ps (sign-off), top +20.7 ps (extracted), flat +20.7 ps | 003, 004b, flat timing |
-| hold at FF | slack >= 0 | tile +12.6 ps (sign-off), top +9.2 ps, flat +10.2 ps | 003, 004b, flat timing |
-| fabric clock | 2,034 ps | met (the flat worst path is on core_clk) | flat timing |
-| shift mode, both clocks | 10 ns | setup +235.9 ps, hold +31.3 ps at the slow corner (flat) | flat timing |
-| register-file read, one cycle | slack >= 0 | +39.6 ps | flat timing (make paths-tile: +33.8 ps, 003c) |
-| early stop, at most 7 cycles | 7 registers, slack >= 0 | 7 registers, +70.9 ps; the collector's assertion holds in every run | flat timing, testbench |
-| throughput | 48 core cycles a codeword | 48.00 | test=workload |
-| results bit-exact against the model | every result | 11 of 11 runs pass in Verilator and the four-state simulator | testbench |
-| SLVT share | at most 25% of cells | tile 0.5%, top 7.3% | 003c, 004b |
-| tile utilization | 64% | 63.5% placed, 67.6% with tree and repair | 001c, 003c |
+| core clock, setup at SS 0.63 V 100 C | 678 ps, slack >= 0 | tile +39.5 ps, top +34.7 ps (sign-off), flat +34.8 ps | 006 |
+| hold at FF | slack >= 0 | tile +12.6 ps, top +8.0 ps (sign-off), flat +8.0 ps | 006 |
+| fabric clock | 2,034 ps | met (the flat worst path is on core_clk) | 006, flat timing |
+| shift mode, both clocks | 10 ns | setup +217.2 ps, hold +22.6 ps at the slow corner (flat) | 006, flat timing |
+| register-file read, one cycle | slack >= 0 | +39.6 ps (flat, slow) | 006, flat timing |
+| early stop, at most 7 cycles | 7 registers, slack >= 0 | 7 registers, +87.9 ps (flat, slow); the collector's assertion holds in every run | 006, testbench |
+| throughput | 48 core cycles a codeword | 48.00 | test=workload, 006 |
+| results bit-exact against the model | every result | 11 of 11 runs pass in Verilator on the RTL and at gate level, and in the four-state simulator | 006 (bench, gatesim), tb/README.rst |
+| SLVT share | at most 25% of cells | tile 0.5%, top 9.8% | 006 |
+| tile utilization | 64% | 63.5% placed, 67.6% with tree and repair | check-tile, 006 |
 | tile outline | near-square, pins on the spine edge, M1 to M6 | 57.456 x 57.240 um, every pin south, signals to M6 | check-tile |
 | top outline | about 2:1, channels at most 10 um | 500.256 x 250.560 um (1.997), 14 channels of 4.32 um | check-top |
-| static IR drop | tile 1%, top 2% | tile 0.27%, top 1.99% | 003, 004b |
-| clock-pin slew at TT | 60 ps | tile 19.7 ps, top 24.6 ps | 003, 004b |
+| static IR drop | tile 1%, top 2%, 3% together | sign-off: tile 0.27%, top 1.98%; split: at most 0.60% at a tile | 006, make ir-split |
+| clock-pin slew at TT | 60 ps | tile 19.7 ps, top 31.9 ps | 006 |
+| clock skew, slow and fast | tile 30 ps, top 60 ps, tiles within 30 ps of the top | tile 10.9 ps, top 43.7 ps, tiles -5.9 to +12.4 ps | 006, make clocks |
+| clock insertion delay, slow | 400 ps | core_clk 388.3 ps, fabric_clk 231.3 ps | 006, make clocks |
 | scan chains | at most 1,200 flops | tile 3 of 798, top 65 of at most 933; every chain shifts end to end | check, shift |
-| placed cells | about 290,000 | 241,455 (top 65,039 and 16 tiles of 11,026) | 003c, 004b |
-| mutants | 26 of 30, 14 of 20 control | tile 30 and 20; top 28 and 19 | tile bench; top bench before the lanes case |
-| coverage | 90% of lines and branches | top 100% of 775 lines and 273 branches | top bench, before the lanes case |
-| equivalence | proved | RTL to synthesis to routed netlist at both levels | make equiv-tile, equiv-top |
+| placed cells | about 290,000 | 240,505 (top 64,089 and 16 tiles of 11,026) | 006 |
+| mutants | 26 of 30, 14 of 20 control | tile 30 and 20, top 30 and 19 | 006 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | 006 |
+| equivalence | proved | RTL to synthesis to routed netlist at both levels, and by the sign-off command | make equiv-tile, equiv-top, 006 |
+| DRC, LVS | no class of error beyond a stock block's | both levels pass | 006 |
 
 The planned size of 290,000 is not reached even at the largest accepted `TILES` of 16, so the
 specification corrects it (Sizing); nothing was padded or cut.
@@ -56,12 +61,22 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command's function checks (lock, design, bench, mutants, coverage) at both levels, the
 model's tests and the unit benches, the flow at full size through detailed routing at both levels, the
 early sign-off on each placed design, the equivalence of each level's last netlist with its RTL, the
-floorplan and scan check, the named-path report, the scan shift simulation and the four-state reset
-check, and ends with a line `N passed, M failed`.
+floorplan and scan check, the named-path report, the scan shift simulation, the four-state reset
+check, the route check (router markers and slack that signoff/pending does not list) and flat timing,
+and ends with a line `N passed, M failed`.
 
-`make tile` and `make top` build the layouts; `make signoff` rebuilds both levels from a clean
-checkout to GDS and runs the sign-off command whole on each, the tile first. build/ should be a link
-to a folder outside the checkout.
+CI takes about 42 minutes (2,506 s on its last run), above the 30 minutes aimed at. The top's mutants
+take about 38 minutes of it by themselves, most of that in building the mutated bench of the whole top
+(about 410,000 lines with every tile), and they run in a lane of their own. The flow of both levels
+from an empty build to detailed routing takes about 5 minutes of the layout lane (tile 51 s and top
+240 s on a clean clone), and the rest of the checks run beside the mutants.
+
+`make tile` and `make top` build the layouts, and `make handoff` collects the hand-off views of both
+levels (GDS, LEF, Liberty at three corners, netlist, SPEF and the SDC of each mode) into build/handoff.
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command whole on
+each, the tile first, and then every project check (`make clocks`, `ir-split`, `scan-paths`, `flat`,
+`shift-*`, `check-*`, `paths-*`, `reset-xcheck`, `handoff` and the route check). build/ should be a
+link to a folder outside the checkout.
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, KLayout,
 Verilator, Python 3 and the machine's sign-off command, `signoff`, which is the project's
@@ -87,17 +102,14 @@ and equivalence tools, their versions and which of them runs each step are liste
 
 ## Open
 
-- The top's whole sign-off run has not ended once; its drc, levels and mutants checks are still to
-  be seen on the routed top. The register comparison of the top (rtl) failed on registers that
-  synthesis merges in the sorter and now passes with those registers listed as retimed, because the
-  equivalence checker proves them.
-- The static drop at the top, 1.99% against 2%, leaves almost no margin.
-- Coverage is measured but does not yet join CI; RTL freeze is not declared.
-- Of the top's three surviving mutants, the two in the generator's largest-rank look-ahead are now
-  caught by the lanes case of the hits run (checked on copies of the RTL with each mutation made by
-  hand, not yet by a new draw of the sign-off command). The third, one spine slot's reset
-  synchronizer stuck released, reaches no output and stays listed as a miss: the valid and hit bits
-  that it clears are also cleared at their sources by synchronizers with the same inputs.
-- The project's own scripts for clock skew and insertion delay and for the IR-drop split are covered
-  only by the sign-off command's own figures so far.
-- signoff/pending lists what fails in the last runs of the sign-off command.
+- No item of the sign-off command or of the project's checks is open, and signoff/pending is empty.
+- One of the top's 20 control mutants survives: one spine slot's reset synchronizer stuck released. It
+  reaches no output, because the valid and hit bits that it clears are also cleared at their sources by
+  synchronizers with the same inputs, so it stays listed here as a miss of the bench.
+- The global route of the top left 2 gcell edges 1 track over the adjusted capacity (both with free
+  tracks); detailed routing finished with no router markers.
+- CI takes about 42 minutes, above the 30 aimed at (see above).
+- The top's abstract carries its whole supply grid as pins, M1 to M9, because the grid names no pin
+  layer; the SoC connects on M9 only.
+- The SRAM has a typical-corner view only, so paths that touch it, and the top's power and drop, are
+  estimates.
