@@ -10,7 +10,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails on M1 and M2 climb through M5 and M6 straps in the spine to M7 straps, which also cross the
 # tiles, and to the M8 and M9 mesh that the bumps feed. The mesh pitch of 7.2 um divides the bump pitch
 # of 43.2 um, so every bump lands on a strap of its net, and at 21.6 um the spine centre dropped 3.6%.
-define_pdn_grid -name core -voltage_domains CORE
+define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
