@@ -215,8 +215,8 @@ Each view is checked as it is written:
   at the top and M5 in the tile, on the edge that the floorplan gives it. The
   supply pins reach M9 at the top and M6 in the tile.
 
-The top's grid names no pin layer, so its supply pins in the abstract hold the
-whole grid from M1 to M9. The SoC connects them on M9 only, at the bumps.
+The supply pins of the top's abstract are its M9 straps, which the SoC
+connects at the bumps.
 
 The clock-to-output of the top's outputs, with a load of 10 fF, is given
 below for the layout of run 006. The core chains' scan outputs have three core cycles in functional

@@ -61,12 +61,22 @@ Both levels were then run whole on layout 006b at commit cf7afbb, the tile first
           note: survivor 106 (control): rtl/orbg_reset_sync.sv:23: gen_slot[5].u_reset_sync.rst_n stuck at 1
   SIGNOFF PASS orbg_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The check lines of both runs are kept in runs/006-signoff-summary.txt, copied from the sign-off
+The hand-off abstract of 006b carried the top's whole supply grid as pins, from M1 to M9, because the
+grid named no pin layer (9.9 MB of LEF). Run 006c makes the M9 mesh the supply pins. Its netlist and
+timing came out the same as 006b's, and only the supply pins and the order of the M9 stripes changed
+in the DEF. The top was run whole again on 006c at commit 6de2b2f, with the same figures except the
+static drop (1.96%), and its abstract is 49 KB::
+
+  PASS  mutants      2 of 2 items passed, 2527 s
+          note: survivor 106 (control): rtl/orbg_reset_sync.sv:23: gen_slot[5].u_reset_sync.rst_n stuck at 1
+  SIGNOFF PASS orbg_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The check lines of the tile's run and of the top's run on 006c are kept in runs/006-signoff-summary.txt, copied from the sign-off
 command's output. The top's run recorded setup +34.7 ps at the slow corner and hold +8.0 ps at the
 fast corner, 31.9 ps of clock-pin slew at the typical corner, 43.6 ps of skew, 19.5 ps between the registers on port paths
-and a static drop of 1.98%, with 64,089 placed cells. The tile's figures are those of run 003.
+and a static drop of 1.98% (1.96% on 006c), with 64,089 placed cells. The tile's figures are those of run 003.
 
-The project's own checks on 006b: clock tree (tile skew 10.9 ps, top 43.7 ps slow and 40.3 ps fast,
+The project's own checks, run on 006c, gave the same figures as on 006b: clock tree (tile skew 10.9 ps, top 43.7 ps slow and 40.3 ps fast,
 fabric_clk 8.4 ps), IR-drop split (tile 0.33%, top 0.88% at the workload's 56 mW with 2 mW an SRAM,
 at most 0.60% at a tile with the tile's own), the scan-port paths of the functional-mode multicycles
 (65 inputs, 65 outputs, every chain followed end to end), the scan shift of every chain (3 in the tile,

@@ -21,3 +21,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,utilization_pc
 006b,orbg_top,final,24.0,0.0,9.0,2,0,63288,64089,52,9.8,006-whole-signoff.rst
 006b,orbg_tile,signoff,39.5,0.0,12.6,0,0,2059,11026,67.6,0.5,006-whole-signoff.rst
 006b,orbg_top,signoff,34.7,0.0,8.0,2,0,63288,64089,52,9.8,006-whole-signoff.rst
+006c,orbg_top,signoff,34.7,0.0,8.0,2,0,63288,64089,52,9.8,006-whole-signoff.rst

@@ -13,14 +13,16 @@ four SRAMs, pattern generator, hit collector and egress.
 |---|---|
 | ![top](doc/images/orbg_top.png) | ![tile](doc/images/orbg_tile.png) |
 
-**Status: signed off.** At commit cf7afbb both levels gave SIGNOFF PASS in whole runs of the sign-off
-command, in both modes (run 006), and every project check passed on the same layouts: flat timing,
-the clock-tree report, the IR-drop split, the scan-port paths, the scan shift of every chain, the
+**Status: SIGNOFF PASS at both levels.** The top gave SIGNOFF PASS in a whole run of the sign-off
+command at commit 6de2b2f and the tile at commit cf7afbb, whose tile later commits have not changed,
+both in both modes (run 006). Every project check passed on the same layouts: flat timing, the
+clock-tree report, the IR-drop split, the scan-port paths, the scan shift of every chain, the
 four-state reset check, the floorplan and scan check, equivalence and the hand-off views.
-signoff/pending is empty. The RTL is frozen at commit cf082f0 (run 006): from here on an RTL change
-needs a reason from a report, a review finding or a failing test. Every figure below comes from the
-runs recorded in runs/, on that RTL, and later commits have not changed the RTL, constraints, flow or
-sign-off configuration of those runs.
+signoff/pending is empty. These runs were made stage by stage on one build folder. `make signoff`,
+which does the same from a clean checkout as one command, has not been run whole; a clean clone's CI
+rebuilt both layouts from an empty build to the same netlists. The RTL is frozen at commit cf082f0
+(run 006): from here on an RTL change needs a reason from a report, a review finding or a failing
+test. Every figure below comes from the runs recorded in runs/, on that RTL.
 
 ## Targets and results
 
@@ -38,7 +40,7 @@ sign-off configuration of those runs.
 | tile utilization | 64% | 63.5% placed, 67.6% with tree and repair | check-tile, 006 |
 | tile outline | near-square, pins on the spine edge, M1 to M6 | 57.456 x 57.240 um, every pin south, signals to M6 | check-tile |
 | top outline | about 2:1, channels at most 10 um | 500.256 x 250.560 um (1.997), 14 channels of 4.32 um | check-top |
-| static IR drop | tile 1%, top 2%, 3% together | sign-off: tile 0.27%, top 1.98%; split: at most 0.60% at a tile | 006, make ir-split |
+| static IR drop | tile 1%, top 2%, 3% together | sign-off: tile 0.27%, top 1.96%; split: at most 0.60% at a tile | 006, make ir-split |
 | clock-pin slew at TT | 60 ps | tile 19.7 ps, top 31.9 ps | 006 |
 | clock skew, slow and fast | tile 30 ps, top 60 ps, tiles within 30 ps of the top | tile 10.9 ps, top 43.7 ps, tiles -5.9 to +12.4 ps | 006, make clocks |
 | clock insertion delay, slow | 400 ps | core_clk 388.3 ps, fabric_clk 231.3 ps | 006, make clocks |
@@ -65,11 +67,12 @@ floorplan and scan check, the named-path report, the scan shift simulation, the 
 check, the route check (router markers and slack that signoff/pending does not list) and flat timing,
 and ends with a line `N passed, M failed`.
 
-CI takes about 42 minutes (2,506 s on its last run), above the 30 minutes aimed at. The top's mutants
-take about 38 minutes of it by themselves, most of that in building the mutated bench of the whole top
-(about 410,000 lines with every tile), and they run in a lane of their own. The flow of both levels
-from an empty build to detailed routing takes about 5 minutes of the layout lane (tile 51 s and top
-240 s on a clean clone), and the rest of the checks run beside the mutants.
+CI takes about 40 minutes (2,388 s on a clean clone of commit 078d46e), above the 30 minutes aimed at.
+The top's function checks (lock, design, bench and mutants) set that time in a lane of their own, most
+of it spent building the mutated bench of the whole top (about 410,000 lines with every tile). Beside
+them the layout lane takes 649 s, of which the flow of both levels from an empty build to detailed
+routing is 315 s (tile 63 s, top 252 s), and the other function checks, the top's coverage among them,
+take 460 s.
 
 `make tile` and `make top` build the layouts, and `make handoff` collects the hand-off views of both
 levels (GDS, LEF, Liberty at three corners, netlist, SPEF and the SDC of each mode) into build/handoff.
@@ -108,8 +111,6 @@ and equivalence tools, their versions and which of them runs each step are liste
   synchronizers with the same inputs, so it stays listed here as a miss of the bench.
 - The global route of the top left 2 gcell edges 1 track over the adjusted capacity (both with free
   tracks); detailed routing finished with no router markers.
-- CI takes about 42 minutes, above the 30 aimed at (see above).
-- The top's abstract carries its whole supply grid as pins, M1 to M9, because the grid names no pin
-  layer; the SoC connects on M9 only.
+- CI takes about 40 minutes, above the 30 aimed at, because of the top's mutants (see above).
 - The SRAM has a typical-corner view only, so paths that touch it, and the top's power and drop, are
   estimates.
