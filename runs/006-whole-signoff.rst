@@ -83,6 +83,14 @@ at most 0.60% at a tile with the tile's own), the scan-port paths of the functio
 65 at the top), the four-state reset check, the floorplan and scan check, the named paths, equivalence of the routed netlists with the RTL and the hand-off
 views all passed.
 
+Finally ``make signoff`` ran on a clean checkout of commit 1dc30ff, with an empty build folder. It
+rebuilt both levels to GDS with the same netlists, ran the sign-off command whole on each (four cores),
+with the figures recorded here compared and equal, and then every project check, in 74 minutes with
+no failure::
+
+  SIGNOFF PASS orbg_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+  SIGNOFF PASS orbg_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 RTL freeze
 ----------
 
