@@ -8,6 +8,7 @@ worked cases C1 and C2, which changed the codeword numbering and the egress.
 The change of the pattern generator from steppers and a run queue to a table of
 the whole query order was reviewed in the same way, from the requirements and
 the specification alone, and gave findings G1 to G4, all minor.
+The closure review of the signed-off layouts of run 006 gave findings S1 to S8.
 The rules that came out of each fix are stated in the specification and the
 interface specification. Testbench runs are named as ``test=NAME`` runs of the
 top-level testbench (tb/README.rst).
@@ -206,3 +207,60 @@ top-level testbench (tb/README.rst).
      - minor
      - The unit bench runs every even count from 6 to 16.
      - tests/unit/run_generator.sh
+   * - S1
+     - The README gives no figure for ``fabric_clk``, only that the worst
+       flat path is on ``core_clk``.
+     - minor
+     - Flat timing gives the worst setup and hold slack of each capturing
+       clock in each mode and corner, and fails when a clock has no timed
+       path.
+     - ``make flat`` (build/flat/flat_slow.txt and flat_fast.txt)
+   * - S2
+     - The specification derives the top's outline but not the spine's area
+       and utilization, so it does not show why the outline is not smaller.
+     - minor
+     - The Floorplan section derives the spine's area and rows from W and H,
+       gives its standard-cell utilization in run 006 and what it counts, and
+       states that the 2:1 aspect with eight tile columns fixes the height.
+     - The Floorplan section of the specification
+   * - S3
+     - The tile's picture shows the M5 and M6 straps and little else, so its
+       placement and signal routing cannot be read.
+     - minor
+     - The picture hides the supply grid, fill and decap, cell pins and vias,
+       and shows the cells and the signal routing. The specification shows it
+       in the Floorplan section.
+     - ``make image-tile``, doc/images/orbg_tile.png
+   * - S4
+     - The top's one surviving control mutant, ``gen_slot[5].u_reset_sync``
+       stuck released, is explained in the README only, and the specification
+       does not say which registers that slot reset alone clears.
+     - minor
+     - The Resets section lists every register that a slot reset clears and
+       the source that clears its input. None is cleared by the slot reset
+       alone. The mutant stays listed as a miss of the testbench.
+     - The Resets section of the specification, and the sign-off command's
+       mutant run (run 006, survivor 106)
+   * - S5
+     - The top's global route ended with 2 gcell edges 1 track over the
+       adjusted capacity.
+     - minor
+     - FIXME
+     - FIXME
+   * - S6
+     - The top's static IR drop at sign-off is 1.96% against its 2% share.
+     - moderate
+     - FIXME
+     - FIXME
+   * - S7
+     - Each reset alone is swept across a waiting codeword at three offsets
+       only.
+     - moderate
+     - FIXME
+     - FIXME
+   * - S8
+     - The project's own checks have no configured faults, and the sign-off
+       command's faults item is not applicable at either level (run 006).
+     - moderate
+     - FIXME
+     - FIXME

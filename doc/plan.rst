@@ -713,6 +713,61 @@ The core pipeline is held in reset for at least two core edges after either
 reset, and every spine slot and tile takes the pipeline reset directly, without
 a pipeline register, so no further length is needed.
 
+Each spine column c has a synchronizer of its own (``gen_slot[c].u_reset_sync``)
+for its slot and the tiles 2c and 2c+1. Its inputs are those of the test and
+load synchronizers, so it is asserted and released in the same cycles as the
+generator's and the column store's resets. No register is cleared by a slot
+reset alone. Every register that it clears is a valid or hit bit on a chain
+that starts at the generator's ``gen_valid`` or the column store's
+``ld_valid``, which their own synchronizers clear. While the pipeline reset is
+asserted, the 0 of the source reaches each register within the cycles given
+below, counted from the first edge at which the source is held in reset. That
+is well within the 12 core periods of the shortest reset. The slot's and the
+tiles' data registers have no reset.
+
+.. list-table:: Registers cleared by the reset of spine column c
+   :header-rows: 1
+   :widths: 34 32 22 12
+
+   * - Register
+     - Input
+     - Input cleared by
+     - Cycles
+   * - ``gen_slot[c].u_slot.pt_valid[1:0]``
+     - ``u_generator.gen_valid[2c+1:2c]``
+     - test reset
+     - 1
+   * - ``gen_slot[c].u_slot.ld_valid``
+     - ``u_column_store.ld_valid``
+     - load reset
+     - 1
+   * - ``gen_tile[t].u_tile.ld_valid_q``
+     - the slot's ``ld_valid``
+     - slot reset
+     - 2
+   * - ``gen_tile[t].u_tile.pt_valid_q``
+     - the slot's ``pt_valid[t % 2]``
+     - slot reset
+     - 2
+   * - ``gen_tile[t].u_tile.pt_valid_q2``
+     - ``pt_valid_q``
+     - slot reset
+     - 3
+   * - ``gen_tile[t].u_tile.hit``
+     - ``pt_valid_q2`` and a zero residue
+     - slot reset
+     - 4
+   * - ``gen_slot[c].u_slot.hit[1:0]``
+     - ``hit`` of tiles 2c and 2c+1
+     - slot reset
+     - 5
+
+A slot synchronizer stuck released therefore leaves every register of its
+column at the same value at the release as a working one, and no input can make
+the difference visible. This is the top's one surviving control mutant
+(``gen_slot[5].u_reset_sync`` stuck released), which stays listed as a miss of
+the testbench.
+
 Sizing
 ------
 
@@ -725,9 +780,15 @@ holds from 14 tiles up. Two of the cycles in that loop are the replay of the
 hitting batch. Below 14 tiles the rate falls as given in the Schedule table
 (56.5 cycles a codeword at 6 tiles), while every result stays correct.
 
-``TILES`` was set from the first synthesis of both levels, to bring the placed
-total nearest 290,000 instances. The planned estimates were 22,000 instances a
-tile and 28,000 at the top.
+``TILES`` was set from the first synthesis of both levels (runs 001 and 002e),
+to bring the placed total nearest 290,000 instances. Even at 16 tiles, the
+largest accepted value, that total was about 223,000. ``TILES`` is therefore 16,
+the default of the RTL, and nothing is padded or cut to reach the planned
+figure. The planned estimates of 22,000 instances a tile and 28,000 at the top
+are replaced by the sizes of the signed-off levels below, and the planned size
+of the block by 240,505 placed instances and four SRAMs. Placed cells include
+the clock tree, the repair buffers and the tie cells, but no tap, fill or decap
+cell.
 
 .. list-table::
    :header-rows: 1
@@ -736,26 +797,31 @@ tile and 28,000 at the top.
    * - Level
      - Synthesized cells
      - Placed cells
-     - Runs
+     - Run
    * - ``orbg_tile``
-     - 9,344
-     - 10,450
-     - 001 (synthesis), 001c (placement)
+     - 9,343
+     - 11,026
+     - 006
    * - ``orbg_top``, tiles and SRAMs as macros
-     - 38,201
-     - 56,095
-     - 002e
+     - 37,914
+     - 64,089
+     - 006
    * - 16 tiles and the top
-     - 187,705
-     - 223,295
-     -
+     - 187,402
+     - 240,505
+     - 006
 
-Even at 16 tiles, the largest accepted value, the placed total is about
-223,000 instances, about 67,000 short of 290,000. ``TILES`` is therefore 16, the
-default of the RTL, and the planned size of the block is corrected to about
-223,000 placed instances and four SRAMs. Nothing is padded or cut to reach the
-planned figure. Both levels stay well below the 110,000 synthesized cells that
-sign-off takes in one level.
+The sign-off limits give the tile a cell limit of 20,000, about twice its
+planned size, and both levels stay well below the 110,000 synthesized cells
+that sign-off takes in one level. The limits also bound the outlines. The
+tile's die area must be at most 3,300 um2. The side S of the Floorplan section
+at 64% utilization, with A = 1,823.6 um2 in run 006, rounds to
+57.456 x 57.240 um (3,288.78 um2), and one grid step more in either direction
+(3,313.5 or 3,319.8 um2) exceeds the bound, so A can grow by only 8 um2 before
+the tile fails it. The top's die area must be at most 125,500 um2. W and H for
+two rows of eight tiles, seven channels and the 2:1 aspect give
+500.256 x 250.560 um (125,344 um2), and one row pair more (125,614 um2) exceeds
+the bound.
 
 Floorplan
 ---------
@@ -781,6 +847,13 @@ enable bit and the seven rank bits of each read port, the syndrome, ``hit``
 and the scan outputs. The pattern, load and hit registers sit along the south
 edge, and the register file fills the rest of the tile with its read
 multiplexers between the entries.
+
+.. figure:: images/orbg_tile.png
+   :alt: routed orbg_tile
+
+   The routed tile of run 006, drawn by ``flow/image.tcl`` without the supply
+   grid, fill and decap. The signal routing lies over the placed cells, with M4
+   drawn yellow, M5 red and M6 blue, and the pins form a row on the south edge.
 
 Top
 ~~~
@@ -811,6 +884,22 @@ at the centre of the spine, 10.8 um apart vertically, on either side of a
 30.24 um gap that holds the load sequencer. The west pair is placed MY and the
 east pair R0, so that the pins of all four face the gap. Each macro has a
 2.16 um halo.
+
+The spine spans the die between the tile rows, W x (H - 2 x 5.4 - 2 x h), which
+at 16 tiles is 500.256 x 125.28 um (62,672 um2), half the die. Its rows take
+(W - 2 x 2.16) x (H - 2 x 5.4 - 2 x h - 2 x 2.16), that is 495.936 x 120.96 um
+(59,988 um2, the core area of the sign-off report), and the SRAMs with their
+halos leave 57,782 um2 of rows. Run 006 places 9,054 um2 of standard cells
+there, a utilization of 15.7%. That figure counts the logic and tie cells, with
+the clock tree and the repair buffers, against the rows left beside the SRAMs,
+and leaves out taps, fill and decap. The sign-off command's utilization of
+105.5% also counts the tiles, the SRAMs and the taps against the core area, so
+it does not describe the spine.
+
+The outline is not smaller, because the spine does not set it. The tile
+columns, the channels and the margins fix W, the 2:1 aspect ratio then fixes H,
+and the spine is what the two tile rows leave of that height. A spine cut to
+what its cells need would break the aspect ratio.
 
 Top signals use M2 to M7 in the spine and only M7 over the tiles. The clock
 uses M4 to M7. The stream, clock, reset and test inputs, with ``s_axis_tready``

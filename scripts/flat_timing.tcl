@@ -157,6 +157,44 @@ foreach mode $modes {
   report_checks -scenes $mode -path_delay min -group_path_count 5 -fields {slew capacitance} -digits 1 >> $out/flat_${corner}_${mode}.rpt
 }
 
+# slack by capturing clock
+# Recovery checks and the max-delay crossings are in groups of their own (asynchronous, path delay),
+# so a clock's worst slack can be above its mode's. An unknown group name gives the worst path of every
+# group, so the capturing clock of the path is checked as well.
+set clocks {core_clk fabric_clk}
+puts $summary ""
+puts $summary [format "%-10s %-6s %-5s %10s %10s" clock mode corner "setup ps" "hold ps"]
+foreach mode $modes {
+  foreach clock $clocks {
+    set row {}
+    foreach {check delay} {setup max hold min} {
+      if {[catch {find_timing_paths -path_group $clock -scenes $mode -path_delay $delay -group_path_count 1 -sort_by_slack} ends]} {
+        fail "$clock in $mode: $ends"
+        set ends {}
+      }
+      if {![llength $ends]} {
+        lappend row none
+        fail "$clock in $mode has no timed $check path"
+        continue
+      }
+      set worst [lindex $ends 0]
+      set capture [get_property $worst endpoint_clock]
+      set capture [expr {$capture eq "" ? "no clock" : [get_name $capture]}]
+      if {$capture ne $clock} {
+        lappend row none
+        fail "$clock in $mode: the worst $check path of its group is captured by $capture"
+        continue
+      }
+      set slack [sta::time_sta_ui [$worst slack]]
+      lappend row [format %.1f $slack]
+      if {$slack < 0} {
+        fail [format "%s in %s at %s: %s %.1f ps" $clock $mode $corner $check $slack]
+      }
+    }
+    puts $summary [format "%-10s %-6s %-5s %10s %10s" $clock $mode $corner {*}$row]
+  }
+}
+
 # paths across the tile boundary, and named paths
 set tile_inputs [get_pins -of_objects $tile_instances -filter "direction == input"]
 set tile_outputs [get_pins -of_objects $tile_instances -filter "direction == output"]
