@@ -28,19 +28,72 @@ SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
 signoff: top
 	@mkdir -p $(BUILD)
 	@rm -f $(SIGNOFF_FAILED)
-	signoff run signoff/orbg_tile.toml -j 4 || echo "sign-off run of orbg_tile" >> $(SIGNOFF_FAILED)
-	signoff run signoff/orbg_top.toml -j 4 || echo "sign-off run of orbg_top" >> $(SIGNOFF_FAILED)
+	mkdir -p $(BUILD)/signoff && { signoff run signoff/orbg_tile.toml -j 4 2>&1 || echo "sign-off run of orbg_tile" >> $(SIGNOFF_FAILED); } | tee $(BUILD)/signoff/orbg_tile.out
+	mkdir -p $(BUILD)/signoff && { signoff run signoff/orbg_top.toml -j 4 2>&1 || echo "sign-off run of orbg_top" >> $(SIGNOFF_FAILED); } | tee $(BUILD)/signoff/orbg_top.out
 	$(MAKE) -k check-tile check-top paths-tile paths-top shift-tile shift-top reset-xcheck flat clocks ir-split \
 	  scan-paths handoff || echo "project checks" >> $(SIGNOFF_FAILED)
 	python3 scripts/check_route.py orbg_tile || echo "route check of orbg_tile" >> $(SIGNOFF_FAILED)
 	python3 scripts/check_route.py orbg_top || echo "route check of orbg_top" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed:"; sed 's/^/  /' $(SIGNOFF_FAILED); exit 1; fi
 
-# hand-off views of both levels, the tile first
-.PHONY: handoff
+# hand-off package: the views of both levels, the tile first, then the model and the sign-off record
+# The record is the report and the last output line of each level's last whole sign-off run, which
+# make signoff keeps in build/signoff/<level>.out. It must be a PASS of the packaged layouts.
+HANDOFF_ROOT ?= $(BUILD)/handoff
+HANDOFF_LEVELS := orbg_tile orbg_top
+MODEL_CASE := hits
+MODEL_COMMAND := python3 model_case.py $(MODEL_CASE).in.hex $(MODEL_CASE).out.hex
+MODEL_FILES := orbg_model.py model_case.py $(MODEL_CASE).in.hex $(MODEL_CASE).out.hex cases.rst RUN.txt
+RECORD_FILES := $(foreach level,$(HANDOFF_LEVELS),$(level)_report.json $(level)_verdict.txt)
+
+.PHONY: handoff handoff-model handoff-record handoff-check
 handoff:
 	$(MAKE) LEVEL=orbg_tile handoff
 	$(MAKE) LEVEL=orbg_top handoff
+	$(MAKE) handoff-model handoff-record
+
+# The command of RUN.txt is run as written, from the package folder, and its output is quoted there.
+handoff-model:
+	rm -rf $(HANDOFF_ROOT)/model
+	mkdir -p $(HANDOFF_ROOT)/model $(HANDOFF_ROOT)/work
+	cp model/orbg_model.py scripts/model_case.py tests/cases/$(MODEL_CASE).in.hex tests/cases/$(MODEL_CASE).out.hex \
+	  $(HANDOFF_ROOT)/model
+	cp tests/cases/README.rst $(HANDOFF_ROOT)/model/cases.rst
+	cd $(HANDOFF_ROOT)/model && $(MODEL_COMMAND) > ../work/model.out 2>&1 || { cat ../work/model.out; exit 1; }
+	@cat $(HANDOFF_ROOT)/work/model.out
+	@{ echo "Reference model"; \
+	  echo; \
+	  echo "orbg_model.py is the bit-exact model of orbg_top at its two stream ports, and needs Python 3 with its"; \
+	  echo "standard library only. model_case.py plays one case file from the reset state and prints each result."; \
+	  echo "Given the expected file too, it compares every result beat and exits 1 on a difference. Run from this"; \
+	  echo "folder:"; \
+	  echo; \
+	  echo "    $(MODEL_COMMAND)"; \
+	  echo; \
+	  echo "which prints:"; \
+	  echo; \
+	  sed 's/^/    /' $(HANDOFF_ROOT)/work/model.out; \
+	  echo; \
+	  echo "Every case of tests/cases whose start state is reset runs the same way, as NAME.in.hex and NAME.out.hex."; \
+	  echo "cases.rst, a copy of tests/cases/README.rst, gives the file formats and the start state of each case."; \
+	} > $(HANDOFF_ROOT)/model/RUN.txt
+	$(PYTHON_EXE) scripts/handoff.py manifest $(HANDOFF_ROOT)/model $(MODEL_FILES)
+
+handoff-record:
+	rm -rf $(HANDOFF_ROOT)/signoff
+	for level in $(HANDOFF_LEVELS); do \
+	  $(PYTHON_EXE) scripts/handoff.py record $(HANDOFF_ROOT) $$level $(BUILD)/signoff/$$level/report.json \
+	    $(BUILD)/signoff/$$level.out || { rm -rf $(HANDOFF_ROOT)/signoff; exit 1; }; \
+	done
+	$(PYTHON_EXE) scripts/handoff.py manifest $(HANDOFF_ROOT)/signoff $(RECORD_FILES)
+
+# every folder of a package against its MANIFEST, and the record against the packaged layouts
+handoff-check:
+	$(MAKE) LEVEL=orbg_tile handoff-check
+	$(MAKE) LEVEL=orbg_top handoff-check
+	$(PYTHON_EXE) scripts/handoff.py check $(HANDOFF_ROOT)/model $(MODEL_FILES)
+	$(PYTHON_EXE) scripts/handoff.py check $(HANDOFF_ROOT)/signoff $(RECORD_FILES)
+	for level in $(HANDOFF_LEVELS); do $(PYTHON_EXE) scripts/handoff.py verify $(HANDOFF_ROOT) $$level || exit 1; done
 
 synth-% floorplan-% scan-% pdn-% place-% cts-% grt-% route-% final-% gds-% views-% image-% check-% paths-% early-%:
 	$(MAKE) LEVEL=orbg_$* $(firstword $(subst -, ,$@))
@@ -186,29 +239,33 @@ $(DIR)/$(LEVEL).lef: $(DIR)/views.inputs
 
 # hand-off views
 # The integrator's files are copied or written into a folder of their own, with a manifest of their
-# hashes. The Liberty sessions run one a corner, each against the corner before it.
-HANDOFF_DIR := $(BUILD)/handoff/$(LEVEL)
-HANDOFF_WORK := $(BUILD)/handoff/work/$(LEVEL)
+# hashes. The Liberty sessions run one a corner, each against the corner before it. The routed
+# database is the router's own format, and the DEF written with it is the layout that other tools read.
+HANDOFF_ROOT ?= $(BUILD)/handoff
+HANDOFF_DIR := $(HANDOFF_ROOT)/$(LEVEL)
+HANDOFF_WORK := $(HANDOFF_ROOT)/work/$(LEVEL)
 HANDOFF_VIEWS := $(DIR)/$(LEVEL).lef $(foreach corner,slow typical fast,$(DIR)/$(LEVEL)_$(corner).lib)
-HANDOFF_FILES := $(LEVEL).gds $(notdir $(HANDOFF_VIEWS)) $(LEVEL).v $(LEVEL)_slow.spef $(LEVEL)_fast.spef \
-  $(LEVEL)_func.sdc $(LEVEL)_shift.sdc
-
-define handoff_check
-	@cd $(HANDOFF_DIR) && for file in $(HANDOFF_FILES); do \
-	  test -s $$file || { echo "handoff: FAIL $(HANDOFF_DIR)/$$file is missing or empty"; exit 1; }; \
-	done
-endef
+HANDOFF_CONFIG := signoff/$(LEVEL).toml
+HANDOFF_BUMPS := $(if $(filter orbg_top,$(LEVEL)),$(LEVEL)_bumps.csv)
+HANDOFF_FILES := $(LEVEL).odb $(LEVEL).def $(LEVEL).gds $(notdir $(HANDOFF_VIEWS)) $(LEVEL).v \
+  $(LEVEL)_slow.spef $(LEVEL)_fast.spef $(LEVEL)_func.sdc $(LEVEL)_shift.sdc $(LEVEL)_pins.csv $(HANDOFF_BUMPS) \
+  $(LEVEL)_checks.txt
 
 $(HANDOFF_WORK)/handoff.inputs: $(DIR)/final.gds $(DIR)/$(LEVEL).lef FORCE
 	@mkdir -p $(HANDOFF_WORK)
-	$(call stamp,$(DIR)/9_final.odb $(DIR)/9_final.v $(DIR)/final.gds $(HANDOFF_VIEWS) $(DIR)/views.sdc flow/handoff.tcl $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS) PIN_LAYER)
+	$(call stamp,$(DIR)/9_final.odb $(DIR)/9_final.def $(DIR)/9_final.v $(DIR)/final.gds $(HANDOFF_VIEWS) $(DIR)/views.sdc flow/handoff.tcl scripts/handoff.py $(HANDOFF_CONFIG) $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS) PIN_LAYER HANDOFF_FILES)
 
 $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_WORK)/handoff.inputs
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
+	cp $(DIR)/9_final.odb $(HANDOFF_DIR)/$(LEVEL).odb
+	cp $(DIR)/9_final.def $(HANDOFF_DIR)/$(LEVEL).def
 	cp $(DIR)/final.gds $(HANDOFF_DIR)/$(LEVEL).gds
 	cp $(DIR)/9_final.v $(HANDOFF_DIR)/$(LEVEL).v
 	cp $(HANDOFF_VIEWS) $(HANDOFF_DIR)
+	$(if $(HANDOFF_BUMPS),$(PYTHON_EXE) scripts/handoff.py bumps $(HANDOFF_CONFIG) $(HANDOFF_DIR)/$(LEVEL).lef \
+	  $(HANDOFF_DIR)/$(HANDOFF_BUMPS) > $(HANDOFF_WORK)/bumps.log || { cat $(HANDOFF_WORK)/bumps.log; exit 1; })
+	$(if $(HANDOFF_BUMPS),@cat $(HANDOFF_WORK)/bumps.log)
 	INPUT_DB=$(DIR)/9_final.odb VIEW_SDC=$(DIR)/views.sdc HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
 	  $(RUN_PNR) -log $(HANDOFF_WORK)/layout.log flow/handoff.tcl > /dev/null \
 	  || { grep '^handoff:' $(HANDOFF_WORK)/layout.log; exit 1; }
@@ -220,14 +277,16 @@ $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_WORK)/handoff.inputs
 	  [ $$status -eq 0 ] || exit 1; \
 	  slower=$(HANDOFF_WORK)/clock_to_output_$$corner.txt; \
 	done
-	$(handoff_check)
-	cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_FILES) > MANIFEST.new && mv MANIFEST.new MANIFEST
+	grep -h '^handoff:' $(if $(HANDOFF_BUMPS),$(HANDOFF_WORK)/bumps.log) $(HANDOFF_WORK)/layout.log \
+	  $(foreach corner,slow typical fast,$(HANDOFF_WORK)/liberty_$(corner).log) > $(HANDOFF_DIR)/$(LEVEL)_checks.txt
+	$(PYTHON_EXE) scripts/handoff.py manifest $(HANDOFF_DIR) $(HANDOFF_FILES)
 
-.PHONY: handoff
+.PHONY: handoff handoff-check
 handoff: $(HANDOFF_DIR)/MANIFEST
-	$(handoff_check)
-	@cd $(HANDOFF_DIR) && sha256sum --quiet --check MANIFEST || { echo "handoff: FAIL $(HANDOFF_DIR) differs from its MANIFEST"; exit 1; }
-	@echo "handoff: $(HANDOFF_DIR) holds the $(words $(HANDOFF_FILES)) files of its MANIFEST"
+	$(PYTHON_EXE) scripts/handoff.py check $(HANDOFF_DIR) $(HANDOFF_FILES)
+
+handoff-check:
+	$(PYTHON_EXE) scripts/handoff.py check $(HANDOFF_DIR) $(HANDOFF_FILES)
 
 # picture of the final layout
 $(BUILD)/$(LEVEL).png: $(DIR)/9_final.odb flow/image.tcl

@@ -351,6 +351,8 @@ if {![dict exists $supplies POWER] || ![dict exists $supplies GROUND]} {
 # signal pins
 set counts {}
 set signals 0
+set rows {}
+set micron [$block getDbUnitsPerMicron]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   incr signals
@@ -403,6 +405,8 @@ foreach bterm [$block getBTerms] {
   if {$edge ne $expected} {
     fail "$name is on the $edge edge, not the $expected edge"
   }
+  lappend rows [list $edge [expr {($x0 + $x1) / 2.0 / $micron}] [expr {($y0 + $y1) / 2.0 / $micron}] \
+    $name [string tolower [$mterm getIoType]] $layer]
 }
 set pins 0
 foreach mterm [$master getMTerms] {
@@ -413,6 +417,23 @@ foreach mterm [$master getMTerms] {
   }
 }
 puts "handoff: $design.lef has $pins signal pins for $signals ports, by edge: $counts"
+
+# pin table, by edge and then along it
+set table [open $out/${design}_pins.csv w]
+puts $table "pin,direction,layer,edge,x_um,y_um"
+set by_edge {}
+foreach row [lsort -real -index 1 [lsort -real -index 2 $rows]] {
+  lassign $row edge x y name direction layer
+  dict lappend by_edge $edge [list $name $direction $layer $edge $x $y]
+}
+foreach edge {west south east north inside} {
+  if {![dict exists $by_edge $edge]} continue
+  foreach row [dict get $by_edge $edge] {
+    lassign $row name direction layer side x y
+    puts $table [format "%s,%s,%s,%s,%.3f,%.3f" $name $direction $layer $side $x $y]
+  }
+}
+close $table
 if {!$signals} {
   fail "the layout has no signal ports"
 }

@@ -72,8 +72,10 @@ them the layout lane takes 649 s, of which the flow of both levels from an empty
 routing is 315 s (tile 63 s, top 252 s), and the other function checks, the top's coverage among them,
 take 460 s.
 
-`make tile` and `make top` build the layouts, and `make handoff` collects the hand-off views of both
-levels (GDS, LEF, Liberty at three corners, netlist, SPEF and the SDC of each mode) into build/handoff.
+`make tile` and `make top` build the layouts, and `make handoff` collects the hand-off package into
+build/handoff: for each level the routed database and DEF, GDS, LEF, Liberty at three corners, netlist,
+SPEF, the SDC of each mode and a pin table, the top's bump table, the reference model with a case, and
+the sign-off record of both levels, which must be a PASS of the packaged layouts (doc/integration.rst).
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command whole on
 each, the tile first, and then every project check (`make clocks`, `ir-split`, `scan-paths`, `flat`,
 `shift-*`, `check-*`, `paths-*`, `reset-xcheck`, `handoff` and the route check). build/ should be a
