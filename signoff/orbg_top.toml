@@ -142,3 +142,56 @@ sources.VSS = [
 [[retimed]]
 registers = ["u_sorter.*"]
 reason = "synthesis merges the sorter's equal bin counts and constant bits from reset on, so the register comparison finds no partner for them; the equivalence checker proves the RTL equal to the synthesized netlist with registers matched freely (make equiv-top), and that netlist equal to the routed one register by register"
+
+[[fault]]
+name = "misplaced_tile"
+build = "make -f Makefile -f tests/faults/faults.mk LEVEL=orbg_top misplaced-tile"
+command = "make check-top"
+says = "FAIL channels"
+needs = ["build/orbg_top/1_synth.v", "build/orbg_top/2_floorplan.odb", "build/orbg_top/3_scan.odb", "build/orbg_top/4_pdn.odb", "build/orbg_top/5_place.odb"]
+
+[[fault]]
+name = "unclocked_collector"
+build = "make -f Makefile -f tests/faults/faults.mk LEVEL=orbg_top unclocked-registers FAULT_REGISTERS='u_collector.hit_q*'"
+command = "make paths-top || { cat build/orbg_top/paths.txt; exit 1; }"
+says = "no timed path"
+needs = ["build/orbg_top/1_synth.v", "build/orbg_top/2_floorplan.odb", "build/orbg_top/3_scan.odb", "build/orbg_top/4_pdn.odb", "build/orbg_top/5_place.odb"]
+
+[[fault]]
+name = "slow_tile_output"
+build = "make -f Makefile -f tests/faults/faults.mk slow-tile-output"
+command = "make flat"
+says = "flat: FAIL func at slow"
+needs = ["build/orbg_tile/9_final.v", "build/orbg_top/9_final.v", "build/orbg_tile/9_final.def", "build/orbg_top/9_final.def"]
+
+[[fault]]
+name = "late_tile_clock"
+build = "make -f Makefile -f tests/faults/faults.mk late-tile-clock"
+command = "make clocks"
+says = "mean arrival of gen_tile[3].u_tile is"
+needs = ["build/orbg_tile/9_final.v", "build/orbg_top/9_final.v", "build/orbg_tile/9_final.def", "build/orbg_top/9_final.def"]
+
+[[fault]]
+name = "functional_scan_output"
+build = "python3 tests/faults/functional_scan_out.py build/orbg_top/9_final.v 'scan_out[0]' m_axis_tvalid"
+command = "make scan-paths"
+says = "scan_out[0] is driven through"
+needs = ["build/orbg_tile/9_final.v", "build/orbg_top/9_final.v"]
+
+[[fault]]
+name = "top_scan_enable_tied_low"
+build = "python3 tests/faults/scan_enable_tied.py build/orbg_top/9_final.v 'gen_slot[0].u_slot.ld_column*'"
+command = "make shift-top"
+says = "FAIL scan_in["
+needs = ["build/orbg_tile/9_final.v", "build/orbg_top/9_final.v"]
+
+[[fault]]
+patch = "tests/faults/unreset_valid.patch"
+command = "make reset-xcheck"
+says = "unknown control output"
+
+[[fault]]
+name = "negative_slack"
+build = "python3 tests/faults/negative_slack.py build/orbg_top/9_final_timing.txt slow -12.5"
+command = "python3 scripts/check_route.py orbg_top"
+says = "FAIL slack_slow"
