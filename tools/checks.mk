@@ -49,11 +49,17 @@ ir-split: ir-split-tile ir-split-top
 ir-split-top: ir-split-tile
 
 # one session a level, the tile first, because the top takes the tile's power and drop
+# The sign-off run's activity is kept beside the results, so that a copy of the build without the
+# sign-off folder still has it.
 define ir_split_level
 ir-split-$(1):
 	@mkdir -p $(IR_DIR)
+	@if [ -f $(BUILD)/signoff/orbg_$(1)/activity/activity.tcl ]; then \
+	  cmp -s $(BUILD)/signoff/orbg_$(1)/activity/activity.tcl $(IR_DIR)/orbg_$(1)_activity.tcl \
+	  || cp $(BUILD)/signoff/orbg_$(1)/activity/activity.tcl $(IR_DIR)/orbg_$(1)_activity.tcl; \
+	fi
 	IR_LEVEL=orbg_$(1) IR_DIR=$(IR_DIR) IR_VOLTS=$(IR_VOLTS) \
-	  IR_ACTIVITY_FILE=$(BUILD)/signoff/orbg_$(1)/activity/activity.tcl \
+	  IR_ACTIVITY_FILE=$(IR_DIR)/orbg_$(1)_activity.tcl \
 	  IR_LEFS="$(IR_LEFS_$(1))" IR_LIBS="$(IR_LIBS_$(1))" IR_DB=$(BUILD)/orbg_$(1)/9_final.odb \
 	  IR_SDC=constraints/orbg_$(1).sdc IR_LIMITS=signoff/orbg_$(1).limits.toml $(IR_INPUTS_$(1)) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) \
