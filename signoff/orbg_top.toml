@@ -195,3 +195,10 @@ name = "negative_slack"
 build = "python3 tests/faults/negative_slack.py build/orbg_top/9_final_timing.txt slow -12.5"
 command = "python3 scripts/check_route.py orbg_top"
 says = "FAIL slack_slow"
+
+[[fault]]
+name = "missing_strap"
+build = "make -f Makefile -f tests/faults/faults.mk LEVEL=orbg_top missing-strap"
+command = "make ir-split"
+says = "sources lie on no strap of VDD"
+needs = ["build/orbg_tile/9_final.odb", "build/orbg_top/9_final.odb", "build/irsplit/orbg_tile_activity.tcl", "build/irsplit/orbg_top_activity.tcl"]
