@@ -31,9 +31,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name tiles -macro -cells orbg_tile -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
-# SRAMs, fed from the M5 straps onto their M4 supply pins
+# SRAMs, fed from M5 straps onto their M4 supply pins
+# Each SRAM draws its current through its thin M4 rails, which the core grid's M5 straps cross only
+# three times a net, and that made the SRAMs the worst drop of the top. M5 straps at 2.16 um over the
+# SRAMs cross every rail about eight times a net, and join the core grid's M6 straps.
 define_pdn_grid -name srams -macro -cells fakeram7_128x64 -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
 
 pdngen
 
