@@ -5,6 +5,8 @@ set_propagated_clock [all_clocks]
 set out $::env(STAGE_DIR)
 
 # global route
+# The router writes its congestion report only when an edge is over, so an old one is removed first.
+file delete $out/7_grt_congestion.rpt
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 global_route -congestion_iterations 50 -congestion_report_file $out/7_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing

@@ -33,7 +33,10 @@ PDN_SCRIPT := flow/top_pdn.tcl
 
 # placement
 PLACE_THREADS := 8
-PLACE_DENSITY := 0.60
+# The spine is 16% used, but the placer packs the logic between the SRAMs and slot bands 3 and 4 up to
+# its target, and at 0.60 the rows above the SRAM gap overflowed the global route. At 0.50 that logic
+# spreads into the free spine beside it.
+PLACE_DENSITY := 0.50
 PLACE_SEED := 1
 # clock tree
 # The tiles' own clock tree delay comes from their views, and the SRAMs are hung on the register tree.
@@ -66,6 +69,7 @@ ROUTING_ADJUSTMENT := 0.05
 ROUTE_ITERATIONS := 64
 
 # final layout
+IMAGE_WIDTH := 640
 # The SRAM abstract ships without a layout, so its cell stays empty in the GDS.
 GDS_FILES += $(TILE_VIEWS)/final.gds
 GDS_ALLOW_EMPTY := fakeram.*
