@@ -161,7 +161,10 @@ $(DIR)/9_final.odb: $(DIR)/9_final.inputs
 
 # layout merged with the cells' own GDS
 # KLayout looks for a relative LEF path beside the DEF, so every LEF is given with its full path.
-$(DIR)/final.gds: $(DIR)/9_final.odb flow/gds.py $(GDS_FILES)
+$(DIR)/final.inputs: $(DIR)/9_final.odb FORCE
+	$(call stamp,$(DIR)/9_final.def flow/gds.py $(GDS_FILES) $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS),GDS_ALLOW_EMPTY)
+
+$(DIR)/final.gds: $(DIR)/final.inputs
 	cp $(DIR)/9_final.def $(DIR)/final.def
 	LEF_FILES="$(abspath $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS))" GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' \
 	  $(PYTHON_EXE) flow/gds.py $(LEVEL) $(DIR)/final.def $@ $(GDS_FILES) > $(DIR)/final_gds.log 2>&1 || { cat $(DIR)/final_gds.log; exit 1; }

@@ -36,5 +36,8 @@ empty = sorted(layout.cell(index).name for index in top.called_cells()
 if empty:
     sys.exit("gds: no layout for " + " ".join(empty))
 
-layout.write(out_file)
+# The file carries no date, so that one layout always gives the same GDS.
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out_file, save)
 print(f"gds: {out_file}, {top.child_instances()} instances, {len(list(top.called_cells()))} cells")
