@@ -72,9 +72,9 @@
       "+test=edges",
       "+test=long",
       "+test=hits",
-      "+test=core_reset",
-      "+test=fabric_reset",
-      "+test=both_resets"
+      "+test=core_reset +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=fabric_reset +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=both_resets +verilator+rand+reset+2 +verilator+seed+13"
     ]
   },
   "spec": "doc/plan.rst",

@@ -372,13 +372,9 @@ The outcome wherever two requests meet on one resource:
    * - core reset while a result is held on ``m_axis`` and another is queued
      - the held result is sent whole and the queued result is lost. Codewords
        after the reset return their results intact after the held one.
-   * - configuration packet accepted before a fabric reset
-     - a packet still waiting in the ingress (behind codewords that have not
-       finished their loads) is lost and changes nothing. A code packet whose
-       column writes had begun leaves its code not written, and one whose last
-       read-modify-write had completed is in effect. A result for a codeword
-       sent after the packet shows that the packet took effect. Without such a
-       result the packet must be sent again after the reset.
+   * - complete configuration packet accepted before a fabric reset
+     - it takes effect whole or is lost whole, as given below the table, and
+       a code packet can also be left cut
    * - fabric reset alone in mid result
      - ``m_axis_tvalid`` falls, and the result and every result behind it are
        lost
@@ -391,6 +387,29 @@ The outcome wherever two requests meet on one resource:
      - not accepted until ``s_axis_tready`` is high, and then it starts a packet
        (after a core reset alone, unless the rest of a cut packet is being
        dropped)
+
+A fabric reset can find configuration packets that were accepted whole still
+waiting in the ingress, which holds up to 10 beats that the parser has not
+taken (the input register, the 8-entry FIFO and the FIFO's head register). The
+outcome for such packets depends on timing inside the design, and is one of
+these:
+
+* A packet of at most 11 beats takes effect whole or not at all, so a control
+  packet changes the active code and the cap together, or changes neither.
+* A longer packet has always had its second beat taken by the time its last
+  beat is accepted, because the ingress holds only 10 beats, so it is never
+  lost whole. A correct code packet is then in effect whole, with the new
+  columns, n and written bit of its code, or it leaves its code not written
+  with its n unchanged. A codeword on a code left not written returns the hard
+  decision with abandon 1 and count 0, so no codeword is decoded with some of
+  the old columns and some of the new.
+* Packets take effect in the order in which they were sent, so a packet that
+  took effect means that every packet before it did.
+
+A packet has taken effect for certain once 11 more beats have been accepted
+after its last beat, or once a result has arrived for a codeword sent after
+it. Otherwise the outcome is known only when such a result arrives, and a
+packet that must be in effect should be sent again after the reset.
 
 No port accepts a transfer while the logic behind it is in reset. A beat taken
 at the fabric edge at which a core reset takes effect belongs to the cut packet.

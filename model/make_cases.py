@@ -10,8 +10,9 @@ from pathlib import Path
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from orbg_model import (  # noqa: E402
-    KIND_COLUMNS, MAX_CAP, POSITIONS, Decoder, code_beats, codeword_beats, control_beat, decode,
-    hard_decisions, query_sequence, rank_table,
+    KIND_COLUMNS, KIND_CONTROL, MAX_CAP, POSITIONS, Decoder, code_beats, codeword_beats, control_beat,
+    configuration_key, decode, hard_decisions, query_sequence, rank_table, split_packets,
+    waiting_outcomes,
 )
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -178,6 +179,11 @@ class Stimulus:
         self.cap = decoder.cap
         self.codes = {code: (decoder.n[code], list(decoder.columns[code]))
                       for code in range(4) if decoder.written[code]}
+        self.waiting_from = None
+
+    def wait_here(self):
+        """The packets from here to the end may still wait in the ingress at the fabric reset."""
+        self.waiting_from = len(self.beats)
 
     def code(self, code, n, columns):
         self.beats += code_beats(code, n, columns)
@@ -514,7 +520,10 @@ def reset_config(stimulus):
     for code, n in enumerate((128, 77, 19, 120)):
         stimulus.code(code, n, random_columns(rng, n))
     stimulus.control(3, 500)
-    return "Configuration only. Codes 0 to 3 are written at n = 128, 77, 19 and 120, and code 3 is made active at cap 500."
+    # enough beats behind the configuration that none of it can still wait in the ingress at the reset
+    stimulus.raw([(0x2, 1, 0)] + [(rng.getrandbits(64), 0, 0) for _ in range(9)] + [(rng.getrandbits(64), 0, 1)])
+    return ("Configuration only. Codes 0 to 3 are written at n = 128, 77, 19 and 120, and code 3 is made "
+            "active at cap 500, followed by an 11-beat packet of reserved kind 2, which changes nothing.")
 
 
 def reset_codewords_after(stimulus):
@@ -569,6 +578,37 @@ def cut_columns_core_after(stimulus):
             "(abandon, count 0, n = 128), the rewrite and a good decode.")
 
 
+def waiting_columns(stimulus):
+    rng = stimulus.rng
+    stimulus.code(0, 128, random_columns(rng, 128))
+    stimulus.code(1, 100, random_columns(rng, 100))
+    stimulus.control(0, 192)
+    for _ in range(2):
+        stimulus.hit(rng.randint(2, 192))
+    stimulus.wait_here()
+    stimulus.code(1, 64, random_columns(rng, 64))
+    stimulus.control(1, 300)
+    return ("Code 0 at n = 128 and code 1 at n = 100 are written, code 0 is made active at cap 192 "
+            "and decodes twice, then a rewrite of code 1 at n = 64 and a control packet for code 1 at "
+            "cap 300, which the fabric reset may find waiting.")
+
+
+def waiting_columns_after(stimulus):
+    rng = stimulus.rng
+    n0, columns0 = stimulus.codes[0]
+    n1, columns1 = stimulus.codes[1]
+    stimulus.codeword(aimed_llrs(rng, columns0, n0, rng.randint(193, 300)))
+    stimulus.codeword(aimed_llrs(rng, columns1, n1, rng.randint(193, 300)))
+    stimulus.control(1, 300)
+    for query in (1, rng.randint(2, 192), rng.randint(193, 300)):
+        stimulus.codeword(aimed_llrs(rng, columns1, n1, query))
+    stimulus.code(1, n1, columns1)
+    stimulus.hit(rng.randint(2, 300))
+    return ("Hits past cap 192 on code 0 and on the new columns of code 1, which show the active code "
+            "and cap, then code 1 at cap 300 and three hits on its new columns, which show its columns "
+            "and n, then a rewrite of code 1 and a good decode.")
+
+
 SEGMENTS = [
     ("workload", None, 11, workload),
     ("random", None, 12, random_case),
@@ -583,6 +623,8 @@ SEGMENTS = [
     ("cut_columns_fabric_after", ("cut_columns", "fabric"), 21, cut_columns_fabric_after),
     ("cut_columns_core_after", ("cut_columns", "core"), 22, cut_columns_core_after),
     ("lanes", None, 23, lanes),
+    ("waiting_columns", None, 24, waiting_columns),
+    ("waiting_columns_after", ("waiting_columns", "waiting"), 25, waiting_columns_after),
 ]
 
 
@@ -592,7 +634,81 @@ def start_text(start):
     parent, reset = start
     if parent is None:
         return "any state, then a %s reset" % reset
+    if reset == "waiting":
+        return "end of ``%s``, then a fabric reset with its last packets waiting" % parent
     return "end of ``%s``, then a %s reset" % (parent, reset)
+
+
+# packets cut or half applied, which no outcome of a waiting packet may show
+
+def functional_key(decoder):
+    codes = tuple((decoder.written[code], decoder.n[code],
+                   tuple(decoder.columns[code][:decoder.n[code]]) if decoder.written[code] else None)
+                  for code in range(4))
+    return (decoder.active_code, decoder.cap, codes)
+
+
+def packet_variants(state, packet):
+    """Every way in which a packet could be left, whole or in part, as functions of a decoder."""
+    tdata = packet[0][0]
+    variants = [lambda decoder: None]
+    if tdata & 0xF == KIND_CONTROL:
+        code, cap = (tdata >> 8) & 3, (tdata >> 16) & 0xFFF
+        variants += [lambda decoder: setattr(decoder, "active_code", code),
+                     lambda decoder: setattr(decoder, "cap", cap)]
+    elif tdata & 0xF == KIND_COLUMNS:
+        code, n = (tdata >> 8) & 3, (tdata >> 16) & 0xFF
+        new = [(packet[1 + p // 4][0] >> (16 * (p % 4))) & 0xFFFF for p in range(POSITIONS)]
+        old = list(state.columns[code])
+
+        def written(columns, length, bit):
+            def apply(decoder):
+                decoder.columns[code] = list(columns)
+                decoder.n[code] = length
+                decoder.written[code] = bit
+            return apply
+
+        for length in sorted({n, state.n[code]}):
+            variants.append(written(old, length, 0))
+            for edge in range(1, POSITIONS + 1):
+                variants.append(written(new[:edge] + old[edge:], length, 1))
+    return variants
+
+
+def forbidden_states(before, packets):
+    states = [copy.deepcopy(before)]
+    for packet in packets:
+        grown = []
+        for state in states:
+            for variant in packet_variants(state, packet):
+                other = copy.deepcopy(state)
+                variant(other)
+                grown.append(other)
+        states = grown
+    return states
+
+
+def check_waiting(before, packets, outcomes, beats):
+    """The results after the reset tell every outcome apart, and from every packet cut or half applied."""
+    def play(state):
+        decoder = copy.deepcopy(state)
+        decoder.number = 0
+        decoder.output = []
+        decoder.feed_packet(beats)
+        return decoder.output
+
+    allowed = [play(state) for state in outcomes]
+    assert len(set(map(tuple, allowed))) == len(allowed), "two outcomes give the same results"
+    keys = {functional_key(state) for state in outcomes}
+    checked = 0
+    for state in forbidden_states(before, packets):
+        state.fabric_reset()
+        if functional_key(state) in keys:
+            continue
+        output = play(state)
+        assert output not in allowed, "a packet left in part gives the results of an outcome"
+        checked += 1
+    return checked
 
 
 # files
@@ -606,6 +722,24 @@ def write_segment(name, beats, output):
     egress = [(last << 64) | data for data, last in output]
     (CASES / (name + ".in.hex")).write_text("\n".join(hex_lines(ingress)) + "\n")
     (CASES / (name + ".out.hex")).write_text("\n".join(hex_lines(egress)) + "\n")
+
+
+def configuration_word(decoder):
+    active, cap, written, lengths = configuration_key(decoder)
+    word = active | cap << 2
+    for code in range(4):
+        word |= written[code] << (14 + code) | lengths[code] << (18 + 8 * code)
+    return word
+
+
+def write_outcomes(name, beats, outcomes, words):
+    """One results file for each outcome, and the list of the configurations they start from."""
+    ingress = [(user << 65) | (last << 64) | data for data, user, last in beats]
+    (CASES / (name + ".in.hex")).write_text("\n".join(hex_lines(ingress)) + "\n")
+    for index, state in enumerate(outcomes):
+        egress = [(last << 64) | data for data, last in state.output]
+        (CASES / ("%s.%d.out.hex" % (name, index))).write_text("\n".join(hex_lines(egress)) + "\n")
+    (CASES / (name + ".outcomes.hex")).write_text("\n".join(hex_lines(words)) + "\n")
 
 
 README = """Test cases
@@ -635,6 +769,12 @@ beat as 17 hex digits.
    * - ``NAME.out.hex``
      - one result beat: bit 64 ``tlast``, bits 63:0 ``tdata``, three lines a
        result, results in codeword order
+   * - ``NAME.K.out.hex``
+     - as ``NAME.out.hex``, for outcome K of a segment that follows waiting
+       packets
+   * - ``NAME.outcomes.hex``
+     - the configuration that outcome K starts from, on line K: bits 1:0
+       active code, bits 13:2 cap, bit 14+c written[c], bits 8c+25:8c+18 n[c]
 
 Start states and numbers
 ------------------------
@@ -660,6 +800,15 @@ the sender carries on, so ``cut_columns_core_after`` begins with the rest of
 the cut packet, which the design must drop. The results of
 ``reset_codewords_after`` also hold when only codeword packets were sent
 between ``reset_config`` and the fabric reset.
+
+A segment that starts after waiting packets follows a fabric reset that came
+when the last packets of the earlier segment, from the point that its
+generator marks, may still have been waiting in the ingress. Each outcome that
+the interface specification allows for them (``waiting_outcomes`` in the
+model) has its own results file, and ``NAME.outcomes.hex`` lists the
+configuration that each one starts from. The generator checks that the results
+tell every outcome apart, and from every state in which one of the packets is
+cut or half applied.
 
 Cases
 -----
@@ -688,13 +837,18 @@ def readme_rows(rows):
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     finished = {}
+    waiting = {}
     rows = []
     for name, start, seed, build in SEGMENTS:
+        outcomes = None
         if start is None or start[0] is None:
             decoder = Decoder()
+        elif start[1] == "waiting":
+            outcomes = waiting_outcomes(*waiting[start[0]])
+            decoder = copy.deepcopy(outcomes[-1])
         else:
             decoder = copy.deepcopy(finished[start[0]])
-        if start is not None:
+        if start is not None and outcomes is None:
             {"core": decoder.core_reset, "fabric": decoder.fabric_reset}[start[1]]()
         decoder.number = 0
         decoder.results = []
@@ -702,9 +856,26 @@ def main():
 
         stimulus = Stimulus(random.Random(seed), decoder)
         covers = build(stimulus)
-        decoder.feed_packet(stimulus.beats)
+        if stimulus.waiting_from is not None:
+            decoder.feed_packet(stimulus.beats[:stimulus.waiting_from])
+            waiting[name] = (copy.deepcopy(decoder), split_packets(stimulus.beats[stimulus.waiting_from:]))
+            decoder.feed_packet(stimulus.beats[stimulus.waiting_from:])
+        else:
+            decoder.feed_packet(stimulus.beats)
         finished[name] = decoder
-        write_segment(name, stimulus.beats, decoder.output)
+        if outcomes is None:
+            write_segment(name, stimulus.beats, decoder.output)
+        else:
+            checked = check_waiting(*waiting[start[0]], outcomes, stimulus.beats)
+            words = [configuration_word(state) for state in outcomes]
+            for state in outcomes:
+                state.number = 0
+                state.results = []
+                state.output = []
+                state.feed_packet(stimulus.beats)
+            write_outcomes(name, stimulus.beats, outcomes, words)
+            covers += (" The %d outcomes allowed are told apart, and from %d states with a packet cut or "
+                       "half applied." % (len(outcomes), checked))
 
         counts = Counter("abandon" if abandon else "hit" for _, _, abandon, _, _ in decoder.results)
         print("%-26s %5d beats %3d codewords %3d results (%d hit, %d abandon)"

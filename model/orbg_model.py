@@ -1,5 +1,6 @@
 """Bit-exact reference model of orbg_top as seen at its two stream ports."""
 
+import copy
 from collections import namedtuple
 from functools import lru_cache
 
@@ -13,6 +14,10 @@ BEATS_PER_CODE_PACKET = 33
 
 KIND_CONTROL = 0
 KIND_COLUMNS = 1
+
+# beats that the ingress can hold before the parser takes them: the input register, the 8-entry FIFO
+# and the head register
+INGRESS_BEATS = 10
 
 RESET_ACTIVE_CODE = 0
 RESET_CAP = MAX_CAP
@@ -343,3 +348,60 @@ class Decoder:
     def take_output(self):
         beats, self.output = self.output, []
         return beats
+
+
+# configuration packets waiting at a fabric reset
+
+def split_packets(beats):
+    """Packets of (tdata, tuser, tlast) beats, cut after each tlast."""
+    packets, current = [], []
+    for beat in beats:
+        current.append(beat)
+        if beat[2]:
+            packets.append(current)
+            current = []
+    if current:
+        packets.append(current)
+    return packets
+
+
+def configuration_key(decoder):
+    return (decoder.active_code, decoder.cap, tuple(decoder.written), tuple(decoder.n))
+
+
+def waiting_outcomes(decoder, packets):
+    """Every configuration that a fabric reset may leave when `packets`, complete configuration
+    packets sent in this order from `decoder`'s state, were followed by at most INGRESS_BEATS
+    further beats before the reset.
+
+    Packets take effect whole and in order. A packet longer than INGRESS_BEATS + 1 beats has had
+    its second beat taken by the time its last is accepted, so every packet before it is in effect
+    and it is either in effect too or cut after its first column write. Each packet after it is
+    in effect only if the one before it is. Returned decoders have had the fabric reset.
+    """
+    begun = None
+    for index, packet in enumerate(packets):
+        if not packet[0][1] or not packet[-1][2]:
+            raise ValueError("packet %d is not a complete configuration packet" % index)
+        if len(packet) > INGRESS_BEATS + 1:
+            begun = index
+
+    states = []
+    if begun is not None:
+        cut = copy.deepcopy(decoder)
+        for packet in packets[:begun]:
+            cut.feed_packet(packet)
+        cut.feed_packet(packets[begun][:2])
+        states.append(cut)
+    for taken in range(0 if begun is None else begun + 1, len(packets) + 1):
+        state = copy.deepcopy(decoder)
+        for packet in packets[:taken]:
+            state.feed_packet(packet)
+        states.append(state)
+
+    outcomes = []
+    for state in states:
+        state.fabric_reset()
+        if all(configuration_key(state) != configuration_key(other) for other in outcomes):
+            outcomes.append(state)
+    return outcomes

@@ -23,7 +23,9 @@ fi
 if [ ${#runs[@]} -eq 0 ]; then
   runs=("+test=workload" "+test=random" "+test=random +seed=2" "+test=random +seed=3"
         "+test=config" "+test=edges" "+test=long" "+test=hits"
-        "+test=core_reset" "+test=fabric_reset" "+test=both_resets")
+        "+test=core_reset +verilator+rand+reset+2 +verilator+seed+11"
+        "+test=fabric_reset +verilator+rand+reset+2 +verilator+seed+12"
+        "+test=both_resets +verilator+rand+reset+2 +verilator+seed+13")
 fi
 
 mkdir -p "$build"

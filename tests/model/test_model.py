@@ -213,6 +213,37 @@ def test_resets():
     assert decoder.results[-1][4] == 0
 
 
+def test_waiting_outcomes():
+    old, new = [5] * 128, [9] * 128
+    decoder = fresh()
+    decoder.feed_packet(model.code_beats(1, 100, old))
+    decoder.feed(*model.control_beat(0, 192))
+    columns = model.code_beats(1, 64, new)
+    control = [model.control_beat(1, 300)]
+
+    def keys(outcomes):
+        return [(state.active_code, state.cap, state.written[1], state.n[1]) for state in outcomes]
+
+    # a control packet alone is in effect whole or not at all
+    assert keys(model.waiting_outcomes(decoder, [control])) == [(0, 192, 1, 100), (1, 300, 1, 100)]
+
+    # a complete code packet has begun, so it is cut or in effect, and the control packet behind it follows
+    outcomes = model.waiting_outcomes(decoder, [columns, control])
+    assert keys(outcomes) == [(0, 192, 0, 100), (0, 192, 1, 64), (1, 300, 1, 64)]
+    assert outcomes[1].columns[1] == new and outcomes[0].columns[1][:4] == new[:4]
+    assert all(state.number == 0 and not state.in_packet for state in outcomes)
+
+    # everything before a packet that has begun is in effect
+    assert keys(model.waiting_outcomes(decoder, [control, columns])) == [(1, 300, 0, 100), (1, 300, 1, 64)]
+
+    try:
+        model.waiting_outcomes(decoder, [columns[:5]])
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("an open packet was taken as waiting")
+
+
 TESTS = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
 
 
