@@ -154,8 +154,12 @@ proc bits {name} {
   return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
 }
 
-set west [list core_clk core_rst_n fabric_clk fabric_rst_n scan_en test_mode]
+# The clocks enter at the middle of the west edge, on the axis of the spine, so that the trunk from the
+# port to the centre of each tree, which every register shares, runs straight along the spine.
+set west [list core_rst_n fabric_rst_n scan_en test_mode]
 lappend west {*}[bits s_axis_tdata] s_axis_tuser s_axis_tlast s_axis_tvalid s_axis_tready {*}[bits scan_in]
+set middle [expr {[llength $west] / 2}]
+set west [linsert $west $middle core_clk fabric_clk]
 set east [list {*}[bits m_axis_tdata] m_axis_tlast m_axis_tvalid m_axis_tready {*}[bits scan_out]]
 
 set ports [lmap bterm [$block getBTerms] {
