@@ -196,8 +196,11 @@ build = "python3 tests/faults/negative_slack.py build/orbg_top/9_final_timing.tx
 command = "python3 scripts/check_route.py orbg_top"
 says = "FAIL slack_slow"
 
+# The drop split reads the workload activity that the last sign-off run of each level left, which a
+# build that has not been signed off yet lacks, so its fault runs only in a release.
 [[fault]]
 name = "missing_strap"
+release = true
 build = "make -f Makefile -f tests/faults/faults.mk LEVEL=orbg_top missing-strap"
 command = "make ir-split"
 says = "sources lie on no strap of VDD"
