@@ -167,7 +167,7 @@ needs = ["build/orbg_tile/9_final.v", "build/orbg_top/9_final.v", "build/orbg_ti
 [[fault]]
 name = "late_tile_clock"
 build = "make -f Makefile -f tests/faults/faults.mk late-tile-clock"
-command = "make clocks"
+command = "make clocks-top-fast"
 says = "mean arrival of gen_tile[3].u_tile is"
 needs = ["build/orbg_tile/9_final.v", "build/orbg_top/9_final.v", "build/orbg_tile/9_final.def", "build/orbg_top/9_final.def"]
 

@@ -10,8 +10,8 @@ ifndef LEVEL
 slow-tile-output: $(call flat_spef,orbg_tile,SS)
 	python3 tests/faults/spef_net.py $< hit 100 10
 
-late-tile-clock: $(call flat_spef,orbg_top,SS)
-	python3 tests/faults/spef_net.py $< 'gen_tile[3].u_tile:core_clk' 12 1
+late-tile-clock: $(call flat_spef,orbg_top,FF)
+	python3 tests/faults/spef_net.py $< 'gen_tile[3].u_tile:core_clk' 30 1
 
 else
 
