@@ -12,17 +12,17 @@ orbg_tile,synth_cells,9343
 orbg_tile,timed_endpoints,9644
 orbg_tile,wire_length_um,99950.2
 orbg_top,bench_cycles_per_codeword,48
-orbg_top,cell_area_um2,9054.12
+orbg_top,cell_area_um2,9007.09
 orbg_top,core_area_um2,59988.4
 orbg_top,die_area_um2,125344
 orbg_top,excepted_endpoints,1412
 orbg_top,exceptions,18
-orbg_top,hold_slack_ns,0.007982
+orbg_top,hold_slack_ns,0.003688
 orbg_top,max_delays_ns,0.678
 orbg_top,multicycles,5
 orbg_top,period_ns,0.678
-orbg_top,power_mw,72.0337
-orbg_top,setup_slack_ns,0.034726
+orbg_top,power_mw,73.4064
+orbg_top,setup_slack_ns,0.033889
 orbg_top,synth_cells,37914
 orbg_top,timed_endpoints,49291
-orbg_top,wire_length_um,687208
+orbg_top,wire_length_um,708365
