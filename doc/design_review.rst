@@ -245,22 +245,31 @@ top-level testbench (tb/README.rst).
      - The top's global route ended with 2 gcell edges 1 track over the
        adjusted capacity.
      - minor
-     - FIXME
-     - FIXME
+     - The edges lay in the rows above the SRAM gap, where the placer packed
+       the sorter's rank-table registers and their gated clocks to its 0.60
+       target while the spine is 16% used. The top's placement density is
+       0.50, and the global route ends with no overflow.
+     - run 007 (global route of the top)
    * - S6
      - The top's static IR drop at sign-off is 1.96% against its 2% share.
      - moderate
-     - FIXME
-     - FIXME
+     - The peak was at the centre of SRAM 0, whose current enters through M4
+       rails that the core grid's M5 straps cross only three times a net. A
+       macro grid of M5 straps at 2.16 um over each SRAM crosses them about
+       eight times a net.
+     - run 007 (the sign-off command's ir check and ``make ir-split``)
    * - S7
      - Each reset alone is swept across a waiting codeword at three offsets
        only.
      - moderate
-     - FIXME
-     - FIXME
+     - Each reset alone is swept at the minimum length over every cycle of
+       both crossings, with a beat offered in the first cycle after the
+       release, and the reset runs start from random register values.
+     - ``test=core_reset``, ``test=fabric_reset`` and ``test=both_resets``
    * - S8
      - The project's own checks have no configured faults, and the sign-off
        command's faults item is not applicable at either level (run 006).
      - moderate
-     - FIXME
-     - FIXME
+     - Every own check has a planted fault in the sign-off configuration of
+       its level (tests/faults), which the check must catch.
+     - the sign-off command's faults check, run 007

@@ -507,5 +507,5 @@ Known limits
 * FIXME: the outline, insertion delays, slacks and bump positions are those of
   the current layouts, and will be refreshed after the rework of the top's
   power grid and routing.
-* FIXME: the 2.16 um keep-out and the stacked placement of two instances have
-  not yet been checked by a rule check of an SoC floorplan.
+* The 2.16 um keep-out and the stacked placement of two instances are rules of
+  the block. No SoC floorplan was built here, so no rule check has run on them.
