@@ -306,11 +306,11 @@ gives as ``clock_arrival_<clock>_func_<corner>_ns``.
      - Slow corner (ps)
      - Fast corner (ps)
    * - ``core_clk``
-     - 344.6 to 388.3
-     - 222.1 to 262.5
+     - 365.3 to 400.1
+     - 237.8 to 267.8
    * - ``fabric_clk``
-     - 222.9 to 231.3
-     - 149.4 to 160.9
+     - 223.4 to 233.5
+     - 152.5 to 163.8
 
 Port budgets
 ~~~~~~~~~~~~
@@ -480,10 +480,10 @@ given below.
      - +61.1
    * - early stop, collector to generator
      - ``u_collector.hit_q`` to ``u_generator.gen_valid``
-     - +87.9
-     - +356.7
-     - +244.1
-     - +122.0
+     - +86.2
+     - +336.3
+     - +270.9
+     - +136.5
 
 Known limits
 ------------
@@ -504,8 +504,11 @@ Known limits
   are one extraction.
 * The constraints have no capture mode. A capture cycle, with ``scan_en`` at 0
   and ``test_mode`` at 1, is timed by neither ``func`` nor ``shift``.
-* FIXME: the outline, insertion delays, slacks and bump positions are those of
-  the current layouts, and will be refreshed after the rework of the top's
-  power grid and routing.
+* ``core_clk`` reaches its latest flip-flops, the sorter's rank-table
+  registers behind their clock gates, 400.1 ps after the pin at the slow
+  corner, 0.1 ps over the 400 ps that the specification gives. The tiles'
+  flip-flops are reached within 391.5 ps.
+* The figures of these notes are those of run 007, the layouts of release
+  1.0.
 * The 2.16 um keep-out and the stacked placement of two instances are rules of
   the block. No SoC floorplan was built here, so no rule check has run on them.

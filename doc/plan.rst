@@ -785,8 +785,8 @@ to bring the placed total nearest 290,000 instances. Even at 16 tiles, the
 largest accepted value, that total was about 223,000. ``TILES`` is therefore 16,
 the default of the RTL, and nothing is padded or cut to reach the planned
 figure. The planned estimates of 22,000 instances a tile and 28,000 at the top
-are replaced by the sizes of the signed-off levels below, and the planned size
-of the block by 240,505 placed instances and four SRAMs. Placed cells include
+are replaced by the sizes of the levels below, and the planned size of the
+block by about 240,000 placed instances and four SRAMs. Placed cells include
 the clock tree, the repair buffers and the tie cells, but no tap, fill or decap
 cell.
 
@@ -801,15 +801,15 @@ cell.
    * - ``orbg_tile``
      - 9,343
      - 11,026
-     - 006
+     - 006, 007
    * - ``orbg_top``, tiles and SRAMs as macros
      - 37,914
-     - 64,089
-     - 006
+     - 63,818
+     - 007
    * - 16 tiles and the top
      - 187,402
-     - 240,505
-     - 006
+     - 240,234
+     - 007
 
 The sign-off limits give the tile a cell limit of 20,000, about twice its
 planned size, and both levels stay well below the 110,000 synthesized cells
@@ -851,7 +851,7 @@ multiplexers between the entries.
 .. figure:: images/orbg_tile.png
    :alt: routed orbg_tile
 
-   The routed tile of run 006, drawn by ``flow/image.tcl`` without the supply
+   The routed tile of runs 006 and 007, drawn by ``flow/image.tcl`` without the supply
    grid, fill and decap. The signal routing lies over the placed cells, with M4
    drawn yellow, M5 red and M6 blue, and the pins form a row on the south edge.
 
@@ -889,8 +889,8 @@ The spine spans the die between the tile rows, W x (H - 2 x 5.4 - 2 x h), which
 at 16 tiles is 500.256 x 125.28 um (62,672 um2), half the die. Its rows take
 (W - 2 x 2.16) x (H - 2 x 5.4 - 2 x h - 2 x 2.16), that is 495.936 x 120.96 um
 (59,988 um2, the core area of the sign-off report), and the SRAMs with their
-halos leave 57,782 um2 of rows. Run 006 places 9,054 um2 of standard cells
-there, a utilization of 15.7%. That figure counts the logic and tie cells, with
+halos leave 57,782 um2 of rows. Run 007 places 9,007 um2 of standard cells
+there, a utilization of 15.6%. That figure counts the logic and tie cells, with
 the clock tree and the repair buffers, against the rows left beside the SRAMs,
 and leaves out taps, fill and decap. The sign-off command's utilization of
 105.5% also counts the tiles, the SRAMs and the taps against the core area, so
@@ -904,7 +904,9 @@ what its cells need would break the aspect ratio.
 Top signals use M2 to M7 in the spine and only M7 over the tiles. The clock
 uses M4 to M7. The stream, clock, reset and test inputs, with ``s_axis_tready``
 and the scan inputs, are on M4 on the west edge, and the result stream and the
-scan outputs on the east edge, each spread over the height of the spine.
+scan outputs on the east edge, each spread over the height of the spine. The
+two clocks take the middle of the west edge, on the axis of the spine, so that
+the trunk of each tree runs straight to its first branch at the die centre.
 
 Power grid
 ~~~~~~~~~~
@@ -927,7 +929,12 @@ Power grid
      - both
      - 0.12 um
      - 5.4 um
-     - straps, and the SRAMs' M4 supply pins
+     - straps
+   * - M5
+     - top, over the SRAMs
+     - 0.12 um
+     - 2.16 um
+     - straps onto the SRAMs' M4 supply rails, joined to the M6 straps
    * - M6
      - both
      - 0.288 um
@@ -945,6 +952,9 @@ Power grid
      - mesh over the whole die, fed on M9 at the bumps
 
 The top's M9 mesh is fed at the bump positions given in the integration notes.
+Each SRAM draws its current through M4 rails of 0.096 um, which the core grid's
+M5 straps cross only three times a net, so the SRAMs get M5 straps of their own
+at 2.16 um, which cross every rail about eight times a net.
 Because the drops of the two levels add, the static IR-drop limit of 3% per
 rail is shared as 1% inside the tile and 2% at the top. Each SRAM counts as
 2 mW.
@@ -961,7 +971,7 @@ top reads higher, because it counts each SRAM at its Liberty power and the
 Clocking
 --------
 
-``core_clk`` and ``fabric_clk`` enter on the west edge. ``core_clk`` runs along
+``core_clk`` and ``fabric_clk`` enter at the middle of the west edge. ``core_clk`` runs along
 the spine to every unit, spine slot and tile clock pin.
 ``fabric_clk`` reaches both ends of the spine, the framer and the ingress FIFO
 at the west and the egress output register at the east. Every clock gate is an

@@ -22,3 +22,11 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,utilization_pc
 006b,orbg_tile,signoff,39.5,0.0,12.6,0,0,2059,11026,67.6,0.5,006-whole-signoff.rst
 006b,orbg_top,signoff,34.7,0.0,8.0,2,0,63288,64089,52,9.8,006-whole-signoff.rst
 006c,orbg_top,signoff,34.7,0.0,8.0,2,0,63288,64089,52,9.8,006-whole-signoff.rst
+007a,orbg_top,final,15.7,0.0,10.1,0,0,63257,,52,,007-closure.rst
+007c,orbg_top,final,22.3,0.0,9.3,0,0,63351,,52,,007-closure.rst
+007d,orbg_top,final,36.8,0.0,10.0,0,0,63472,66286,52,10.6,007-closure.rst
+007d,orbg_top,signoff,41.2,0.0,6.5,0,0,63472,66286,52,10.6,007-closure.rst
+007,orbg_tile,signoff,39.5,0.0,12.6,0,0,2059,11026,67.6,0.5,007-closure.rst
+007g,orbg_top,grt,24.7,0.0,10.4,0,,63241,,52,,007-closure.rst
+007g,orbg_top,final,30.3,0.0,7.5,0,0,63241,63818,52,7.9,007-closure.rst
+007g,orbg_top,signoff,33.9,0.0,3.7,0,0,63241,63818,52,7.9,007-closure.rst
