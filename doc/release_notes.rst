@@ -8,6 +8,11 @@ Release 1.0 is commit 196c00c. It delivers ``orbg_top``, the ORBGRAND decoder bl
 hardened ``orbg_tile`` instances and four ``fakeram7_128x64`` SRAMs, at 1,474.56 MHz on ``core_clk``
 and 491.52 MHz on ``fabric_clk``, in the functional and scan-shift modes.
 
+Both levels give SIGNOFF PASS in ``--release`` runs on the layouts of this commit (run 007), and
+``make signoff`` on a clean checkout of it rebuilt both levels to byte-identical GDS and the same
+figures in 78.5 minutes (run 008). ``make signoff`` ends with one failure, the clock report's
+insertion delay given under Known limits.
+
 ``make handoff`` builds the package that chip integration takes, from the layouts of this commit.
 
 .. list-table::
