@@ -9,45 +9,51 @@ two levels: a hardened test tile (`orbg_tile`, a 128 x 16 register file with six
 hit logic) placed sixteen times, and the top (`orbg_top`) with the ingress, configuration, sorter,
 four SRAMs, pattern generator, hit collector and egress.
 
-| `orbg_top`, routed (500.3 x 250.6 um) | `orbg_tile`, routed (57.5 x 57.2 um) |
-|---|---|
-| ![top](doc/images/orbg_top.png) | ![tile](doc/images/orbg_tile.png) |
+![orbg_top, routed, 500.3 x 250.6 um, run 007](doc/images/orbg_top.png)
 
-**Status: signed off.** `make signoff` on a clean checkout of commit 1dc30ff rebuilt both levels from
-an empty build to GDS, gave SIGNOFF PASS in whole runs of the sign-off command at both levels, in both
-modes, with the recorded figures compared and equal, and every project check passed: flat timing, the
-clock-tree report, the IR-drop split, the scan-port paths, the scan shift of every chain, the
-four-state reset check, the floorplan and scan check, the named paths, the route check and the hand-off
-views (run 006, 74 minutes). signoff/pending is empty. The RTL is frozen at commit cf082f0 (run 006):
-from here on an RTL change needs a reason from a report, a review finding or a failing test. Every
-figure below comes from the runs recorded in runs/, on that RTL.
+**Status: release 1.0, commit 196c00c, not signed off by one project check.** The sign-off command gives
+SIGNOFF PASS at both levels in `--release` runs on the layouts of that commit (run 007), with every
+recorded figure compared and equal, and `make signoff` on a clean checkout of it rebuilt both levels
+from an empty build to byte-identical GDS and the same figures in 78.5 minutes (run 008). One of the
+project's own checks is open: the flat clock report finds `core_clk`'s latest flip-flops 400.1 ps after
+the clock pin at the slow corner, 0.1 ps over the 400 ps of the specification, so `make signoff` ends
+with that failure and the item stands in signoff/pending. Every other project check passes: flat timing,
+the IR-drop split, the scan-port paths, the scan shift of every chain, the four-state reset check, the
+floorplan and scan check, the named paths, the route check and the hand-off package. The RTL is frozen
+at commit cf082f0 (run 006) and did not change in run 007. The release notes are in
+doc/release_notes.rst.
 
 ## Targets and results
 
+Every figure comes from run 007 on the layouts of the release commit, unless a row names another run.
+
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 678 ps, slack >= 0 | tile +39.5 ps, top +34.7 ps (sign-off), flat +34.8 ps | 006 |
-| hold at FF | slack >= 0 | tile +12.6 ps, top +8.0 ps (sign-off), flat +8.0 ps | 006 |
-| fabric clock | 2,034 ps | met (the flat worst path is on core_clk) | 006, flat timing |
-| shift mode, both clocks | 10 ns | setup +217.2 ps, hold +22.6 ps at the slow corner (flat) | 006, flat timing |
-| register-file read, one cycle | slack >= 0 | +39.6 ps (flat, slow) | 006, flat timing |
-| early stop, at most 7 cycles | 7 registers, slack >= 0 | 7 registers, +87.9 ps (flat, slow); the collector's assertion holds in every run | 006, testbench |
-| throughput | 48 core cycles a codeword | 48.00 | test=workload, 006 |
-| results bit-exact against the model | every result | 11 of 11 runs pass in Verilator on the RTL and at gate level, and in the four-state simulator | 006 (bench, gatesim), tb/README.rst |
-| SLVT share | at most 25% of cells | tile 0.5%, top 9.8% | 006 |
-| tile utilization | 64% | 63.5% placed, 67.6% with tree and repair | check-tile, 006 |
-| tile outline | near-square, pins on the spine edge, M1 to M6 | 57.456 x 57.240 um, every pin south, signals to M6 | check-tile |
-| top outline | about 2:1, channels at most 10 um | 500.256 x 250.560 um (1.997), 14 channels of 4.32 um | check-top |
-| static IR drop | tile 1%, top 2%, 3% together | sign-off: tile 0.27%, top 1.96%; split: at most 0.60% at a tile | 006, make ir-split |
-| clock-pin slew at TT | 60 ps | tile 19.7 ps, top 31.9 ps | 006 |
-| clock skew, slow and fast | tile 30 ps, top 60 ps, tiles within 30 ps of the top | tile 10.9 ps, top 43.7 ps, tiles -5.9 to +12.4 ps | 006, make clocks |
-| clock insertion delay, slow | 400 ps | core_clk 388.3 ps, fabric_clk 231.3 ps | 006, make clocks |
+| core clock, setup at SS 0.63 V 100 C | 678 ps, slack >= 0 | tile +39.5 ps, top +33.9 ps (sign-off), flat +33.9 ps | 007 |
+| hold at FF | slack >= 0 | tile +12.6 ps, top +3.7 ps (sign-off), flat +3.6 ps | 007 |
+| fabric clock, 491.52 MHz | 2,034 ps | setup +354.9 ps (slow), hold +3.6 ps (fast), flat | 007, flat timing |
+| shift mode, both clocks | 10 ns | setup +184.2 ps at the slow corner, hold +3.6 ps at the fast corner (flat) | 007, flat timing |
+| register-file read, one cycle | slack >= 0 | +39.6 ps (flat, slow) | 007, flat timing |
+| early stop, at most 7 cycles | 7 registers, slack >= 0 | 7 registers, +86.2 ps (flat, slow); the collector's assertion holds in every run | 007, testbench |
+| throughput | 48 core cycles a codeword | 48.00 | test=workload, 007 |
+| results bit-exact against the model | every result | 11 of 11 runs pass on the RTL and at gate level, and in the four-state simulator | 007 (bench, gatesim), tb/README.rst |
+| each reset alone and together | minimum length, each cycle of both crossings, random start | swept in test=core_reset, test=fabric_reset and test=both_resets | 007 |
+| SLVT share | at most 25% of cells | tile 0.5%, top 7.9% | 007 |
+| tile utilization | 64% | 63.5% placed, 67.6% with tree and repair | check-tile, 007 |
+| tile outline | near-square, pins on the spine edge, M1 to M6, at most 3,300 um2 | 57.456 x 57.240 um (3,288.78 um2), every pin south, signals to M6 | check-tile, 007 |
+| top outline | about 2:1, channels at most 10 um, at most 125,500 um2 | 500.256 x 250.560 um (1.997, 125,344 um2), 14 channels of 4.32 um | check-top, 007 |
+| static IR drop | tile 1%, top 2% (1.8% aimed at), 3% together | sign-off: tile 0.27%, top 1.72%; split: at most 0.60% at a tile | 007, make ir-split |
+| clock-pin slew at TT | 60 ps | tile 19.7 ps, top 31.3 ps | 007 |
+| clock skew, slow and fast | tile 30 ps, top 60 ps, tiles within 30 ps of the top | tile 10.9 ps, top 34.9 ps, tiles -9.2 to +6.2 ps | 007, make clocks |
+| clock insertion delay, slow | 400 ps | **core_clk 400.1 ps (open)**, tiles' flip-flops 391.5 ps, fabric_clk 233.5 ps | 007, make clocks |
+| global route of the top | no overflow | 0 gcell edges over | 007 |
 | scan chains | at most 1,200 flops | tile 3 of 798, top 65 of at most 933; every chain shifts end to end | check, shift |
-| placed cells | about 290,000 | 240,505 (top 64,089 and 16 tiles of 11,026) | 006 |
-| mutants | 26 of 30, 14 of 20 control | tile 30 and 20, top 30 and 19 | 006 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | 006 |
-| equivalence | proved | RTL to synthesis to routed netlist at both levels, and by the sign-off command | make equiv-tile, equiv-top, 006 |
-| DRC, LVS | no class of error beyond a stock block's | both levels pass | 006 |
+| placed cells | about 290,000 | 240,234 (top 63,818 and 16 tiles of 11,026) | 007 |
+| mutants | 26 of 30, 14 of 20 control | tile 30 and 20, top 30 and 19 | 007 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | 007 |
+| equivalence | proved | RTL to synthesis to routed netlist at both levels, and by the sign-off command | make equiv-tile, equiv-top, 007 |
+| DRC, LVS | no class of error beyond a stock block's | both levels pass | 007 |
+| faults of the project's checks | each caught | tile 5 of 5, top 9 of 9 (one of them in release runs only) | 007 |
 
 The planned size of 290,000 is not reached even at the largest accepted `TILES` of 16, so the
 specification corrects it (Sizing); nothing was padded or cut.
@@ -65,21 +71,21 @@ floorplan and scan check, the named-path report, the scan shift simulation, the 
 check, the route check (router markers and slack that signoff/pending does not list) and flat timing,
 and ends with a line `N passed, M failed`.
 
-CI takes about 40 minutes (2,388 s on a clean clone of commit 078d46e), above the 30 minutes aimed at.
-The top's function checks (lock, design, bench and mutants) set that time in a lane of their own, most
-of it spent building the mutated bench of the whole top (about 410,000 lines with every tile). Beside
-them the layout lane takes 649 s, of which the flow of both levels from an empty build to detailed
-routing is 315 s (tile 63 s, top 252 s), and the other function checks, the top's coverage among them,
-take 460 s.
+CI took 2,388 s on a clean clone of commit 078d46e, above the 30 minutes aimed at. The top's function
+checks (lock, design, bench and mutants) set that time in a lane of their own, most of it spent building
+the mutated bench of the whole top (about 410,000 lines with every tile). Beside them the layout lane
+took 649 s and the other function checks 460 s. Run 007 made the three reset runs of the bench longer
+(16.1 s of simulation for all eleven runs, against 9.9 s), which lengthens the mutant lane; CI has not
+been timed on the release commit.
 
-`make tile` and `make top` build the layouts, and `make handoff` collects the hand-off package into
+`make tile` and `make top` build the layouts, and `make handoff` builds the hand-off package in
 build/handoff: for each level the routed database and DEF, GDS, LEF, Liberty at three corners, netlist,
-SPEF, the SDC of each mode and a pin table, the top's bump table, the reference model with a case, and
-the sign-off record of both levels, which must be a PASS of the packaged layouts (doc/integration.rst).
-`make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command whole on
-each, the tile first, and then every project check (`make clocks`, `ir-split`, `scan-paths`, `flat`,
-`shift-*`, `check-*`, `paths-*`, `reset-xcheck`, `handoff` and the route check). build/ should be a
-link to a folder outside the checkout.
+SPEF and the SDC of each mode, and for the block the reference model with the command that runs it and
+the sign-off record, each folder with a manifest that `make handoff-check` verifies (see
+doc/integration.rst). `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
+sign-off command whole on each, the tile first, and then every project check (`make clocks`,
+`ir-split`, `scan-paths`, `flat`, `shift-*`, `check-*`, `paths-*`, `reset-xcheck`, `handoff` and the
+route check). build/ should be a link to a folder outside the checkout.
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, KLayout,
 Verilator, Python 3 and the machine's sign-off command, `signoff`, which is the project's
@@ -91,11 +97,11 @@ and equivalence tools, their versions and which of them runs each step are liste
 
 | folder | contents |
 |---|---|
-| doc/ | the specification (plan.rst), the interface specification, the integration notes and the design-review table |
+| doc/ | the specification (plan.rst), the interface specification, the integration notes, the release notes and the design-review table |
 | rtl/ | the SystemVerilog RTL, one module per file |
 | tb/ | the top-level and tile testbenches, with tb/README.rst listing the runs |
 | model/ | the bit-exact reference model, the vector generator and the generator sizing report |
-| tests/ | vectors (tests/cases, generated), the model's tests and unit benches |
+| tests/ | vectors (tests/cases, generated), the model's tests, unit benches and the planted faults (tests/faults) |
 | constraints/ | the SDC of each level, by mode |
 | flow/ | one OpenROAD script per stage, and the settings of each level |
 | scripts/ | the project's own checks and CI |
@@ -105,12 +111,17 @@ and equivalence tools, their versions and which of them runs each step are liste
 
 ## Open
 
-- No item of the sign-off command or of the project's checks is open, and signoff/pending is empty.
+- The top's `core_clk` insertion delay is 400.1 ps at the slow corner against the specification's
+  400 ps (signoff/pending). The latest flip-flops are the sorter's rank-table registers behind their
+  clock gates; the tiles' are reached within 391.5 ps. Run 007 records the attempts.
 - One of the top's 20 control mutants survives: one spine slot's reset synchronizer stuck released. It
-  reaches no output, because the valid and hit bits that it clears are also cleared at their sources by
-  synchronizers with the same inputs, so it stays listed here as a miss of the bench.
-- The global route of the top left 2 gcell edges 1 track over the adjusted capacity (both with free
-  tracks); detailed routing finished with no router markers.
-- CI takes about 40 minutes, above the 30 aimed at, because of the top's mutants (see above).
+  reaches no output, because every register that the slot reset clears is also cleared at its source
+  (specification, Resets), so it stays listed as a miss of the bench.
+- The top's static drop at sign-off is 1.72% against the 1.8% aimed at and the 2% limit, with the peak
+  at the centre of SRAM 1.
+- One outcome of a configuration packet waiting at a fabric reset (the column packet in effect and the
+  control packet behind it lost) needs the reset in a one-cycle window and was not reached by the
+  bench (tb/README.rst).
+- CI takes longer than the 30 minutes aimed at, because of the top's mutants (see above).
 - The SRAM has a typical-corner view only, so paths that touch it, and the top's power and drop, are
   estimates.
