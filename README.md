@@ -71,12 +71,10 @@ floorplan and scan check, the named-path report, the scan shift simulation, the 
 check, the route check (router markers and slack that signoff/pending does not list) and flat timing,
 and ends with a line `N passed, M failed`.
 
-CI took 2,388 s on a clean clone of commit 078d46e, above the 30 minutes aimed at. The top's function
-checks (lock, design, bench and mutants) set that time in a lane of their own, most of it spent building
-the mutated bench of the whole top (about 410,000 lines with every tile). Beside them the layout lane
-took 649 s and the other function checks 460 s. Run 007 made the three reset runs of the bench longer
-(16.1 s of simulation for all eleven runs, against 9.9 s), which lengthens the mutant lane; CI has not
-been timed on the release commit.
+CI passed 24 of 24 steps in 1,851 s (31 minutes) on a clean clone of commit 7106e30, which has the
+layouts and bench of release 1.0, just above the 30 minutes aimed at. The top's function checks (lock,
+design, bench and mutants) set that time in a lane of their own, most of it spent on the mutated bench
+of the whole top.
 
 `make tile` and `make top` build the layouts, and `make handoff` builds the hand-off package in
 build/handoff: for each level the routed database and DEF, GDS, LEF, Liberty at three corners, netlist,
@@ -122,6 +120,6 @@ and equivalence tools, their versions and which of them runs each step are liste
 - One outcome of a configuration packet waiting at a fabric reset (the column packet in effect and the
   control packet behind it lost) needs the reset in a one-cycle window and was not reached by the
   bench (tb/README.rst).
-- CI takes longer than the 30 minutes aimed at, because of the top's mutants (see above).
+- CI takes 31 minutes, just above the 30 aimed at, because of the top's mutants (see above).
 - The SRAM has a typical-corner view only, so paths that touch it, and the top's power and drop, are
   estimates.
