@@ -30,14 +30,23 @@ PLACE_SEED := 1
 # clock tree
 # The skew bound keeps the registers on the port paths within 30 ps of the mean arrival. A sink slew
 # of 75 ps at the slow corner is about 50 ps at the typical one.
+# SLVT buffers and clusters of up to 40 registers over 40 um take the tree's insertion delay from 194 to
+# 157 ps at the tree step, because each gate's 64 registers are spread over the register file and smaller
+# clusters added a level below every gate. The top's tree is balanced against this delay.
+CTS_BUFFERS := BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_SL
 CTS_MAX_SKEW := 20
 CTS_MAX_SINK_SLEW := 75
-CTS_CLUSTER_SIZE := 24
-CTS_CLUSTER_DIAMETER := 20
+CTS_CLUSTER_SIZE := 40
+CTS_CLUSTER_DIAMETER := 40
 CTS_NDR := half
+CTS_CLONE_GATES := 0
 CTS_DETACHED_MACROS :=
 CTS_DETACHED_PIN :=
 CTS_MACRO_BUFFER :=
+CTS_MACRO_OFFSET :=
+CTS_MACRO_BUFFER_DELAY :=
+CTS_TRUNK_SCRIPT :=
 
 # timing repair
 # Hold gets 10 ps in hand, because flat timing at the top read hold inside a block 4 to 6 ps worse.
