@@ -15,6 +15,15 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 
+# designed distribution
+# Where a level has one, its script builds the clock's distribution from the port to a tap a column,
+# and the tree builder builds only the local trees below the taps.
+if {$::env(CTS_TRUNK_SCRIPT) ne ""} {
+  source $::env(CTS_TRUNK_SCRIPT)
+  detailed_placement
+  set_cts_config -skip_nets [lmap net $trunk_nets {$net getName}]
+}
+
 # clock tree
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
@@ -22,14 +31,18 @@ set slew_aim {}
 if {[info exists ::env(CTS_MAX_SLEW)] && $::env(CTS_MAX_SLEW) ne ""} {
   set slew_aim [list -max_slew $::env(CTS_MAX_SLEW)]
 }
+if {$::env(CTS_CLONE_GATES)} {
+  lappend slew_aim -clone_clock_gates
+}
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -max_skew $::env(CTS_MAX_SKEW) -max_sink_slew $::env(CTS_MAX_SINK_SLEW) {*}$slew_aim \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -apply_ndr $::env(CTS_NDR)
 
 # macro clock pins onto the register tree
-# Each macro gets a buffer of its own on the net that feeds the nearest leaf buffer, so that it is clocked
-# with the leaf's registers and its pin load stays off their clock slew.
+# Each macro gets a buffer of its own on a net of the tree that feeds the nearest leaf buffer, so that
+# its pin load stays off the registers' clock slew. Of the nets from that leaf up to the root, it takes
+# the one whose arrival puts the macro nearest CTS_MACRO_OFFSET from the mean of the registers.
 proc leaf_nets {root} {
   set leaves {}
   set nets [list $root]
@@ -55,34 +68,79 @@ proc leaf_nets {root} {
   }
   return $leaves
 }
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+if {[llength $macro_clocks]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+set dbu [$block getDbUnitsPerMicron]
 foreach entry $macro_clocks {
   lassign $entry iterm root
   lassign [$iterm getAvgXY] found x y
   set best ""
   foreach net [leaf_nets $root] {
-    foreach driver [$net getITerms] {
-      if {![$driver isOutputSignal]} continue
-      lassign [$driver getAvgXY] found dx dy
-      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
+    set source [driver $net]
+    if {$source eq ""} continue
+    lassign [$source getAvgXY] found dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+
+  # mean arrival at the registers of the macro's clock
+  set clock ""
+  foreach candidate [all_clocks] {
+    foreach source [get_property $candidate sources] {
+      if {[get_full_name $source] in [lmap bterm [$root getBTerms] {$bterm getName}]} {
+        set clock $candidate
       }
     }
   }
-  set parent $best
-  foreach driver [$best getITerms] {
-    if {[$driver isOutputSignal]} {
-      set parent [[[$driver getInst] findITerm A] getNet]
-    }
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {![string match *DF* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
   }
-  $iterm connect $parent
-  set dbu [$block getDbUnitsPerMicron]
+  set aim [expr {$total / $count + $::env(CTS_MACRO_OFFSET) - $::env(CTS_MACRO_BUFFER_DELAY)}]
+
+  # the net of the path from the root to that leaf nearest the aim
+  set chosen $best
+  set net $best
+  while {1} {
+    set source [driver $net]
+    if {$source eq ""} break
+    if {abs([arrival $source] - $aim) < abs([arrival [driver $chosen]] - $aim)} {
+      set chosen $net
+    }
+    set input [[$source getInst] findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+    if {[driver $net] eq ""} break
+  }
+  $iterm connect $chosen
   set name [[$iterm getInst] getName]
   set buffer [insert_buffer -buffer_cell $::env(CTS_MACRO_BUFFER) -load_pins [get_pins $name/$::env(CTS_DETACHED_PIN)] \
     -location [list [expr {double($x) / $dbu - 2.0}] [expr {double($y) / $dbu}]] \
     -buffer_name clkbuf_macro -net_name clknet_macro]
-  puts "cts: $name clock behind [get_full_name $buffer] on [$parent getName]"
+  puts [format "cts: %s clock behind %s on %s, aim %.1f ps" $name [get_full_name $buffer] [$chosen getName] \
+    [expr {$aim + $::env(CTS_MACRO_BUFFER_DELAY)}]]
 }
 
 # constraints again with the tree

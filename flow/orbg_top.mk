@@ -39,10 +39,16 @@ PLACE_THREADS := 8
 PLACE_DENSITY := 0.50
 PLACE_SEED := 1
 # clock tree
-# The tiles' own clock tree delay comes from their views, and the SRAMs are hung on the register tree.
-# The far tiles set the insertion delay, because their registers sit 170 ps behind the pin. The tree is
-# built from SLVT buffers, and aims at the 60 ps slew limit in place of the libraries' 37.5 ps, which
-# spaces the trunk buffers further apart.
+# core_clk runs from the port on a designed trunk and H-tree to one tap a tile column (flow/top_clock.tcl),
+# and the tree builder builds the local tree of each column below its tap, with the column's tile clock
+# pins among the sinks, so that the tiles' own insertion delay is balanced against the spine registers.
+# The SRAMs are hung on the register tree after it, 50 ps ahead of the registers, which gives their
+# inputs the hold time that they need with no delay cells.
+CTS_TRUNK_SCRIPT := flow/top_clock.tcl
+CTS_TRUNK_TILE := orbg_tile
+CTS_TRUNK_SEGMENT := 130
+CTS_TRUNK_BUFFER := BUFx16f_ASAP7_75t_SL
+CTS_TRUNK_LAYERS := M6-M7
 CTS_BUFFERS := BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_SL
 CTS_MAX_SLEW := 60
@@ -52,12 +58,15 @@ CTS_CLUSTER_SIZE := 24
 CTS_CLUSTER_DIAMETER := 20
 # Only the trunk gets the wider spacing, because leaf nets with it overflowed at the tiles' clock pins.
 CTS_NDR := root_only
+CTS_CLONE_GATES := 1
 CTS_DETACHED_MACROS := fakeram7_128x64
 CTS_DETACHED_PIN := clk
 CTS_MACRO_BUFFER := BUFx4_ASAP7_75t_L
+CTS_MACRO_OFFSET := -50
+CTS_MACRO_BUFFER_DELAY := 25
 
 # timing repair
-SETUP_MARGIN := 10
+SETUP_MARGIN := 40
 HOLD_MARGIN := 10
 
 # routing
