@@ -95,7 +95,7 @@ handoff-check:
 	$(PYTHON_EXE) scripts/handoff.py check $(HANDOFF_ROOT)/signoff $(RECORD_FILES)
 	for level in $(HANDOFF_LEVELS); do $(PYTHON_EXE) scripts/handoff.py verify $(HANDOFF_ROOT) $$level || exit 1; done
 
-synth-% floorplan-% scan-% pdn-% place-% cts-% grt-% route-% final-% gds-% views-% image-% check-% paths-% early-%:
+synth-% floorplan-% scan-% pdn-% place-% cts-% grt-% route-% eco-% final-% gds-% views-% image-% check-% paths-% early-%:
 	$(MAKE) LEVEL=orbg_$* $(firstword $(subst -, ,$@))
 
 else
@@ -124,7 +124,7 @@ export MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT ROUTE_ITERATIONS F
 export SYNTH_LIBS := $(SLOW_LIBS)
 export LIBS := $(SLOW_LIBS)
 
-.PHONY: synth floorplan scan pdn place cts grt route final gds views image check paths early
+.PHONY: synth floorplan scan pdn place cts grt route eco final gds views image check paths early
 synth: $(DIR)/1_synth.v
 floorplan: $(DIR)/2_floorplan.odb
 scan: $(DIR)/3_scan.odb
@@ -133,6 +133,7 @@ place: $(DIR)/5_place.odb
 cts: $(DIR)/6_cts.odb
 grt: $(DIR)/7_grt.odb
 route: $(DIR)/8_route.odb
+eco: $(DIR)/8_eco.odb
 final: $(DIR)/9_final.odb
 gds: $(DIR)/final.gds
 views: $(DIR)/$(LEVEL).lef
@@ -207,11 +208,25 @@ $(DIR)/8_route.inputs: $(DIR)/7_grt.odb FORCE
 $(DIR)/8_route.odb: $(DIR)/8_route.inputs
 	INPUT_DB=$(DIR)/7_grt.odb $(RUN_PNR_ROUTE) -log $(DIR)/8_route.log flow/route.tcl > /dev/null
 
-$(DIR)/9_final.inputs: $(DIR)/8_route.odb FORCE
+# timing repair on the extracted layout, with a route of the touched nets only
+# The stage leaves no database when a violation remains, so that the final stage cannot run on it.
+ECO_SETTINGS := ECO_HOLD_BUFFER ECO_HOLD_SETUP_RESERVE ECO_ROUTE_TRIES ECO_LISTED_CELLS
+ECO_ENV = $(foreach name,$(ECO_SETTINGS),$(name)='$($(name))')
+
+$(DIR)/8_eco.inputs: $(DIR)/8_route.odb FORCE
+	$(call stamp,$< flow/eco.tcl $(CORNER_INPUTS),$(CORNER_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_ITERATIONS $(ECO_SETTINGS))
+
+$(DIR)/8_eco.odb: $(DIR)/8_eco.inputs
+	rm -f $@
+	INPUT_DB=$(DIR)/8_route.odb $(ECO_ENV) $(RUN_PNR_ROUTE) -log $(DIR)/8_eco.log flow/eco.tcl > /dev/null \
+	  || { grep '^eco:' $(DIR)/8_eco.log || tail -n 5 $(DIR)/8_eco.log; rm -f $@; exit 1; }
+	@grep '^eco:' $(DIR)/8_eco.log
+
+$(DIR)/9_final.inputs: $(DIR)/8_eco.odb FORCE
 	$(call stamp,$< flow/final.tcl $(CORNER_INPUTS),$(CORNER_SETTINGS) FILL_CELLS)
 
 $(DIR)/9_final.odb: $(DIR)/9_final.inputs
-	INPUT_DB=$(DIR)/8_route.odb $(RUN_PNR_ROUTE) -log $(DIR)/9_final.log flow/final.tcl > /dev/null
+	INPUT_DB=$(DIR)/8_eco.odb $(RUN_PNR_ROUTE) -log $(DIR)/9_final.log flow/final.tcl > /dev/null
 
 # layout merged with the cells' own GDS
 # KLayout looks for a relative LEF path beside the DEF, so every LEF is given with its full path.

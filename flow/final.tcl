@@ -20,7 +20,11 @@ write_def $out/9_final.def
 write_verilog $out/9_final.v
 
 # extracted timing, one block a corner
+# The port budgets count from the mean clock arrival, so the constraints are read again on the
+# extracted timing.
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 report_stage 9_final
 report_clock_skew -digits 1 >> $out/9_final_timing.txt
 report_design_area > $out/9_final_area.txt

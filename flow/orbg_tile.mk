@@ -58,3 +58,13 @@ MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M6
 ROUTING_ADJUSTMENT := 0.25
 ROUTE_ITERATIONS := 64
+
+# timing repair after routing
+# the repair's own hold buffer, used again for the endpoints that it leaves
+ECO_HOLD_BUFFER := BUFx2_ASAP7_75t_R
+# A mended endpoint keeps this much setup slack above the margin, about the buffer's delay at the slow corner.
+ECO_HOLD_SETUP_RESERVE := 40
+# The router may stop twice on a pin without an access point before the stage gives up.
+ECO_ROUTE_TRIES := 3
+# The report names at most this many cells of each kind of change.
+ECO_LISTED_CELLS := 40

@@ -42,8 +42,8 @@ PLACE_SEED := 1
 # core_clk runs from the port on a designed trunk and H-tree to one tap a tile column (flow/top_clock.tcl),
 # and the tree builder builds the local tree of each column below its tap, with the column's tile clock
 # pins among the sinks, so that the tiles' own insertion delay is balanced against the spine registers.
-# The SRAMs are hung on the register tree after it, 50 ps ahead of the registers, which gives their
-# inputs the hold time that they need with no delay cells.
+# The SRAMs are hung on the register tree after it, aimed at the registers' mean arrival. The aim is
+# given as the tree step's estimate, which reads the local trees about 50 ps later than extraction.
 CTS_TRUNK_SCRIPT := flow/top_clock.tcl
 CTS_TRUNK_TILE := orbg_tile
 CTS_TRUNK_SEGMENT := 130
@@ -76,6 +76,16 @@ MAX_ROUTING_LAYER := M7
 # The router needs little reserve here, and 0.25 to 0.08 left one to 57 gcell edges over.
 ROUTING_ADJUSTMENT := 0.05
 ROUTE_ITERATIONS := 64
+
+# timing repair after routing
+# the repair's own hold buffer, used again for the endpoints that it leaves
+ECO_HOLD_BUFFER := BUFx2_ASAP7_75t_R
+# A mended endpoint keeps this much setup slack above the margin, about the buffer's delay at the slow corner.
+ECO_HOLD_SETUP_RESERVE := 40
+# The router may stop twice on a pin without an access point before the stage gives up.
+ECO_ROUTE_TRIES := 3
+# The report names at most this many cells of each kind of change.
+ECO_LISTED_CELLS := 40
 
 # final layout
 IMAGE_WIDTH := 640

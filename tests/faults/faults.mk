@@ -15,7 +15,7 @@ late-tile-clock: $(call flat_spef,orbg_top,FF)
 
 else
 
-.PHONY: pin-off-edge misplaced-tile unclocked-registers missing-strap
+.PHONY: pin-off-edge misplaced-tile unclocked-registers missing-strap eco-tight-clock
 
 # one router session that damages a built database in place
 define damage
@@ -36,5 +36,25 @@ unclocked-registers:
 
 missing-strap:
 	$(call damage,$(DIR)/9_final.odb,FAULT_NET=VDD FAULT_LAYER=M9,missing_strap.tcl)
+
+# the ECO stage on a copy of the routed layout, against a core clock that no repair can reach
+# The stage must stop with "eco: FAIL", so this rule fails with it, and the real 8_eco.odb stays as it is.
+ECO_FAULT_DIR := $(DIR)/fault_eco
+ECO_FAULT_SDC := $(ECO_FAULT_DIR)/$(notdir $(SDC_FILE))
+ECO_FAULT_PERIOD := 500
+
+eco-tight-clock:
+	test -s $(DIR)/8_route.odb || { echo "fault: $(DIR)/8_route.odb is missing"; exit 1; }
+	rm -rf $(ECO_FAULT_DIR)
+	mkdir -p $(ECO_FAULT_DIR)
+	sed 's/-name core_clk -period 678 /-name core_clk -period $(ECO_FAULT_PERIOD) /' $(SDC_FILE) > $(ECO_FAULT_SDC)
+	grep -q -e '-name core_clk -period $(ECO_FAULT_PERIOD) ' $(ECO_FAULT_SDC) \
+	  || { echo "fault: $(SDC_FILE) has no core_clk period of 678 ps"; exit 1; }
+	cp $(DIR)/8_route.odb $(ECO_FAULT_DIR)/8_route.odb
+	@echo "fault: core_clk at $(ECO_FAULT_PERIOD) ps in $(ECO_FAULT_SDC)"
+	STAGE_DIR=$(ECO_FAULT_DIR) SDC_FILE=$(ECO_FAULT_SDC) INPUT_DB=$(ECO_FAULT_DIR)/8_route.odb $(ECO_ENV) \
+	  $(RUN_PNR_ROUTE) -log $(ECO_FAULT_DIR)/8_eco.log flow/eco.tcl > /dev/null \
+	  || { grep '^eco:' $(ECO_FAULT_DIR)/8_eco.log || tail -n 5 $(ECO_FAULT_DIR)/8_eco.log; exit 1; }
+	@grep '^eco:' $(ECO_FAULT_DIR)/8_eco.log
 
 endif
