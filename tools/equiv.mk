@@ -16,6 +16,9 @@ EQUIV_LIBS := $(SLOW_LIBS) $(filter-out $(foreach box,$(BLACKBOXES),%/$(box)_slo
 EQUIV_CLOCKS := $(shell python3 -c 'import json, sys; print(", ".join(repr(c["port"]) for c in json.load(open(sys.argv[1]))["clocks"]))' $(DESIGN_JSON))
 EQUIV_CONSTANTS_orbg_tile := scan_en: 0
 EQUIV_CONSTANTS_orbg_top := scan_en: 0, test_mode: 0
+# The top's tree builder copies clock gates whose registers lie apart. The proof pairs each copy with its
+# gate once the gates are read as enables of their registers.
+EQUIV_GATE_KEYS_orbg_top := cloned_gates: allow|clock_gates: as_enables
 
 # job of one proof: golden, candidate, name
 define equiv_job
@@ -71,6 +74,7 @@ equiv:
 	{ \
 	  echo "registers: paired"; \
 	  echo "control_rule: off"; \
+	  $(if $(EQUIV_GATE_KEYS_$(LEVEL)),printf '%s\n' "$(EQUIV_GATE_KEYS_$(LEVEL))" | tr '|' '\n';) \
 	} >> $(EQUIV_DIR)/synth_layout.yaml
 
 # the checker refuses links and inputs in its own folder, so it runs in the real folder
