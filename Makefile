@@ -95,6 +95,20 @@ handoff-check:
 	$(PYTHON_EXE) scripts/handoff.py check $(HANDOFF_ROOT)/signoff $(RECORD_FILES)
 	for level in $(HANDOFF_LEVELS); do $(PYTHON_EXE) scripts/handoff.py verify $(HANDOFF_ROOT) $$level || exit 1; done
 
+# the top placed at the release density and at a second one, which routes without overflow too, each in
+# a build folder of its own so that both are extracted alike, and the largest core_clk insertion of both
+# layouts, which the designed trunk must hold within 10 ps
+STABILITY_DENSITIES := 0.50 0.55
+
+.PHONY: clocks-stability
+clocks-stability: top
+	for density in $(STABILITY_DENSITIES); do \
+	  mkdir -p $(BUILD)/density_$$density && ln -sfn $(abspath $(BUILD))/orbg_tile $(BUILD)/density_$$density/orbg_tile && \
+	  $(MAKE) BUILD=$(BUILD)/density_$$density LEVEL=orbg_top final PLACE_DENSITY=$$density && \
+	  $(MAKE) BUILD=$(BUILD)/density_$$density clocks-top-slow || exit 1; \
+	done
+	python3 scripts/compare_insertion.py $(foreach density,$(STABILITY_DENSITIES),$(BUILD)/density_$(density)/clocks/top_slow.txt) 10
+
 synth-% floorplan-% scan-% pdn-% place-% cts-% grt-% route-% eco-% final-% gds-% views-% image-% check-% paths-% early-%:
 	$(MAKE) LEVEL=orbg_$* $(firstword $(subst -, ,$@))
 
