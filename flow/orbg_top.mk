@@ -66,8 +66,11 @@ CTS_MACRO_OFFSET := -50
 CTS_MACRO_BUFFER_DELAY := 25
 
 # timing repair
+# With a hold margin of 10 ps the routed top read +10.5 ps in the flow and +8.0 ps on fabric_clk in flat
+# timing with the sign-off parasitics, so the top keeps 14 ps. The setup margin of 40 ps keeps the
+# generator's rank registers above the 28.9 ps that run 007 leaves to this release.
 SETUP_MARGIN := 40
-HOLD_MARGIN := 10
+HOLD_MARGIN := 14
 
 # routing
 ROUTE_THREADS := 8
