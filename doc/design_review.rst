@@ -8,7 +8,8 @@ worked cases C1 and C2, which changed the codeword numbering and the egress.
 The change of the pattern generator from steppers and a run queue to a table of
 the whole query order was reviewed in the same way, from the requirements and
 the specification alone, and gave findings G1 to G4, all minor.
-The closure review of the signed-off layouts of run 006 gave findings S1 to S8.
+The closure review of the signed-off layouts of run 006 gave findings S1 to S8,
+and the review of release 1.0 gave findings R1 to R4.
 The rules that came out of each fix are stated in the specification and the
 interface specification. Testbench runs are named as ``test=NAME`` runs of the
 top-level testbench (tb/README.rst).
@@ -273,3 +274,41 @@ top-level testbench (tb/README.rst).
      - Every own check has a planted fault in the sign-off configuration of
        its level (tests/faults), which the check must catch.
      - the sign-off command's faults check, run 007
+   * - R1
+     - The top's clock tree is the tree builder's own. Every register shares a
+       chain of four buffers from the port to a root at the die centre, and
+       the tree's topology moved by tens of picoseconds with small placement
+       changes. ``core_clk`` reached its latest flip-flops 400.1 ps after the
+       port against the limit of 400 ps (run 007).
+     - moderate
+     - A designed trunk and H-tree take ``core_clk`` to one tap a tile column,
+       and the tree builder builds only the local trees. The tile's tree uses
+       SLVT buffers and larger clusters. The largest insertion delay is
+       344.1 ps, and a second placement at another density gives 349.8 ps.
+     - ``make clocks`` and the placement at density 0.55, run 009
+   * - R2
+     - The flow's last timing repair is at global route. The top's hold slack
+       of +10 ps at repair ended at +3.7 ps after detailed routing (run 007).
+     - moderate
+     - An ECO stage on the routed database times it with extracted parasitics
+       at both corners, repairs setup and hold with the flow's margins, and
+       routes again only the nets that it touched. It fails when a violation
+       remains.
+     - the ECO stage's report at both levels, ``make -f Makefile -f
+       tests/faults/faults.mk LEVEL=orbg_tile eco-tight-clock``, run 009
+   * - R3
+     - The insertion-delay limit of 400 ps is given without what it protects.
+     - minor
+     - The specification's Clocking section says what the SoC's tree has to
+       match and what the derate takes at that delay.
+     - specification, Clocking
+   * - R4
+     - The SRAM clock pins are clocked 39 to 45 ps after the mean of the
+       top's flip-flops at the slow corner (419 to 425 ps from the port),
+       where the tree builder happened to hang them, with no stated aim
+       (clock report of the clean-checkout build of release 1.0).
+     - minor
+     - The SRAM pins aim at the registers' mean, since their read and write
+       paths have about 200 ps of setup slack, and a late SRAM clock needs
+       delay cells for hold. Each is hung on the local tree by arrival.
+     - ``make clocks`` (SRAM clock pins), run 009

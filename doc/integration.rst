@@ -293,6 +293,16 @@ between them, although both are multiples of the sample rate. Both clocks
 must run while either reset is asserted. In ``shift`` both are driven at
 100 MHz or slower.
 
+Both clock pins stand at the middle of the west edge, on the axis of the
+spine (``orbg_top_pins.csv`` gives their positions). A pin there keeps its
+place when the instance is mirrored top to bottom, so two instances stacked
+R0 and MX have their clock pins at the same height in their outlines and at
+the same distance from a vertical trunk of the SoC's tree that runs along
+their west edges. Inside the block, ``core_clk`` runs on a trunk and H-tree of
+sixteen buffers to one tap for each tile column, which the specification
+describes under Clocking, and ``fabric_clk`` on a tree of the tree builder's
+own.
+
 The insertion delay from each clock pin to the flip-flops, measured flat with
 the tiles' flip-flops included (``make clocks``), is given below. The budgets
 count from the mean arrival at the top's own flip-flops, which the record
@@ -306,11 +316,15 @@ gives as ``clock_arrival_<clock>_func_<corner>_ns``.
      - Slow corner (ps)
      - Fast corner (ps)
    * - ``core_clk``
-     - 365.3 to 400.1
-     - 237.8 to 267.8
+     - 321.4 to 348.2
+     - 224.6 to 245.5
    * - ``fabric_clk``
-     - 223.4 to 233.5
-     - 152.5 to 163.8
+     - 266.7 to 279.2
+     - 175.3 to 186.8
+
+The clock tree arc of each clock pin in the timing models gives the same
+insertion delay to the SoC's tree builder. The SRAM clock pins are clocked
+within 10 ps before the mean of the top's flip-flops at both corners.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -504,11 +518,7 @@ Known limits
   are one extraction.
 * The constraints have no capture mode. A capture cycle, with ``scan_en`` at 0
   and ``test_mode`` at 1, is timed by neither ``func`` nor ``shift``.
-* ``core_clk`` reaches its latest flip-flops, the sorter's rank-table
-  registers behind their clock gates, 400.1 ps after the pin at the slow
-  corner, 0.1 ps over the 400 ps that the specification gives. The tiles'
-  flip-flops are reached within 391.5 ps.
-* The figures of these notes are those of run 007, the layouts of release
-  1.0.
+* The figures of these notes are those of run 009, the layouts of release
+  1.1.
 * The 2.16 um keep-out and the stacked placement of two instances are rules of
   the block. No SoC floorplan was built here, so no rule check has run on them.

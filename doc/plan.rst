@@ -971,14 +971,19 @@ top reads higher, because it counts each SRAM at its Liberty power and the
 Clocking
 --------
 
-``core_clk`` and ``fabric_clk`` enter at the middle of the west edge. ``core_clk`` runs along
-the spine to every unit, spine slot and tile clock pin.
-``fabric_clk`` reaches both ends of the spine, the framer and the ingress FIFO
-at the west and the egress output register at the east. Every clock gate is an
-integrated clock-gating cell behind the ``orbg_clock_gate`` wrapper, with its
-test enable driven by ``scan_en``. Inside the tile one clock gate for each
-group of four entries drives the register file, and the load, pattern, read
-data and hit registers take the ungated clock.
+``core_clk`` and ``fabric_clk`` enter at the middle of the west edge, on the
+axis of the spine. The SoC carries two instances of the block, one per
+carrier, and its clock tree reaches each at the west edge, where the stream
+ports also face the baseband fabric. A pin at the middle of the edge stays in
+place when an instance is mirrored top to bottom (MX), so the two instances can
+stand one above the other, R0 and MX, with their clock pins at the same
+distance from one vertical trunk of the SoC's tree. ``fabric_clk`` reaches both
+ends of the spine, the framer and the ingress FIFO at the west and the egress
+output register at the east. Every clock gate is an integrated clock-gating
+cell behind the ``orbg_clock_gate`` wrapper, with its test enable driven by
+``scan_en``. Inside the tile one clock gate for each group of four entries
+drives the register file, and the load, pattern, read data and hit registers
+take the ungated clock.
 
 Every crossing between the clocks goes through a two-flop synchronizer. The
 paths into a synchronizer's first flop and the reads of a FIFO entry in the
@@ -1015,6 +1020,95 @@ are reported but not bounded.
    * - largest insertion delay of each clock
      - 400 ps
      - slow
+
+The insertion limit bounds what the SoC's tree has to match. The SoC balances
+its other sinks of each clock against the block's insertion delay, which it
+reads from the clock tree arcs of the block's timing views, so every picosecond
+inside the block is a picosecond of matching delay ahead of the SoC's other
+registers. The clock paths that the block and the SoC do not share also carry
+the 5% derate, early on one side and late on the other, which at 400 ps takes
+40 ps of the 678 ps core period. The layout aims 10% under the limit, at
+360 ps.
+
+The SRAM clock pins are aimed at the mean arrival of the top's flip-flops,
+within 10 ps. The read path from
+the SRAM to the column store's data register and the write path into the SRAM
+each have about 200 ps of setup slack at the slow corner, so neither gains
+from skew, and an SRAM clocked late needs delay cells on its inputs for the
+hold time of its model.
+
+Tile clock tree
+~~~~~~~~~~~~~~~
+
+The tile's tree is built by the tree builder from SLVT buffers, with clusters
+of up to 40 registers over 40 um. Each clock gate's 64 registers are spread
+over the register file, so smaller clusters add a level of buffers below every
+gate. The tile's routed insertion delay is about 140 ps at the slow corner
+from its clock pin, which its timing views give as the clock tree arc.
+
+Top clock distribution
+~~~~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` runs from the port on a designed trunk and H-tree to one tap for
+each tile column (``flow/top_clock.tcl``). The tree builder builds only the
+local tree of each column below its tap. A tap net carries the column's two
+tile clock pins and the spine registers and clock gates nearest to the column,
+so that each local tree balances the tiles' own insertion delay against the
+spine registers. The tree builder copies a clock gate where the gate's
+registers lie apart, as the sorter's rank-table gates do, each driving seven
+registers over about 65 um. The SRAM clock pins are taken off before the tree
+and each is hung, through a buffer of its own, on the net of the nearest local
+tree whose arrival at the tree step lies 50 ps before the registers' mean,
+because the placement estimate at that step reads the local trees about 50 ps
+later than extraction after routing. The
+H-tree gives every column the same cells and the same wire lengths, so the
+columns are balanced by construction. ``fabric_clk`` keeps a tree of the tree
+builder's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 46
+
+   * - Stage
+     - Cell
+     - Wire
+     - From, to
+   * - trunk 0
+     - BUFx16f
+     - 124.5 um
+     - beside the port, to trunk 1
+   * - trunk 1
+     - BUFx16f
+     - 124.5 um
+     - to the middle of the columns, x 250.1 um
+   * - branch 1
+     - 2 x BUFx16f
+     - 123.6 um
+     - to the middle of each group of four columns
+   * - branch 2
+     - 4 x BUFx16f
+     - 61.8 um
+     - to the middle of each pair of columns
+   * - branch 3
+     - 8 x BUFx16f
+     - 30.9 um
+     - to the column's tap net
+
+All sixteen cells are SLVT and stand on the spine axis (y 125.28 um). The
+wires are routed on M6 and M7 with twice the layer's spacing and its least
+width, since the router writes wider wires as taper on every layer. Buffers
+are used rather than inverters because their input capacitance (2.3 fF) is a
+fifth of an inverter of the same drive, and the far end of each long wire
+carries two inputs. No stage drives more than one 124.5 um segment, which is
+about the length at which the wire's own delay equals the buffer's.
+
+With the platform's M6 values (11.9 ohm/um and 0.176 fF/um) and the
+BUFx16f table at a 20 ps input slew, the Elmore delay of each wire and the
+cell delay at its load predict the tap nets' arrival at 197 ps for the rising
+edge and 205 ps for the falling edge at the slow corner, without derate. One
+buffer of the local tree and the 63 um to each tile's clock pin add about
+35 ps, and the tile's tree about 119 ps without derate, which predicts a
+largest insertion delay of about 351 ps.
 
 Tile port budgets
 -----------------
