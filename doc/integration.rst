@@ -322,9 +322,11 @@ gives as ``clock_arrival_<clock>_func_<corner>_ns``.
      - 266.7 to 279.2
      - 175.3 to 186.8
 
-The clock tree arc of each clock pin in the timing models gives the same
-insertion delay to the SoC's tree builder. The SRAM clock pins are clocked
-within 10 ps before the mean of the top's flip-flops at both corners.
+The clock tree arcs of ``orbg_top_slow.lib`` give the SoC's tree builder
+342 to 366 ps for ``core_clk`` and 258 to 281 ps for ``fabric_clk`` as their
+latest insertion, over the input slews of their tables (0 to 320 ps). The SRAM
+clock pins are clocked 3 to 9 ps before the mean of the top's flip-flops at
+both corners.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -1110,6 +1110,19 @@ buffer of the local tree and the 63 um to each tile's clock pin add about
 35 ps, and the tile's tree about 119 ps without derate, which predicts a
 largest insertion delay of about 351 ps.
 
+Timing repair
+-------------
+
+Each level repairs setup and hold after the clock tree, at global route, and
+in an ECO stage on the routed layout, which is extracted and timed at the slow
+and fast corners and routed again only where cells changed. The tile keeps
+10 ps of setup and of hold, because flat timing reads hold inside a tile 4 to
+6 ps worse than the tile alone. The top keeps 14 ps of hold, because with
+10 ps its ``fabric_clk`` paths read +8.0 ps in flat timing, and 40 ps of
+setup, because with 10 ps the generator's rank registers ended between +23
+and +30 ps after routing.
+The ECO stage fails when any path still misses at either corner.
+
 Tile port budgets
 -----------------
 
