@@ -109,8 +109,9 @@ clocks-stability: top
 	done
 	python3 scripts/compare_insertion.py $(foreach density,$(STABILITY_DENSITIES),$(BUILD)/density_$(density)/clocks/top_slow.txt) 10
 
-synth-% floorplan-% scan-% pdn-% place-% cts-% grt-% route-% eco-% final-% gds-% views-% image-% check-% paths-% early-%:
-	$(MAKE) LEVEL=orbg_$* $(firstword $(subst -, ,$@))
+# one rule a stage, since a pattern rule with several targets would count them all made by its first
+LEVEL_TARGETS := synth floorplan scan pdn place cts grt route eco final gds views image check paths early
+$(foreach target,$(LEVEL_TARGETS),$(eval $(target)-%: ; $$(MAKE) LEVEL=orbg_$$* $(target)))
 
 else
 
