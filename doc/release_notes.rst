@@ -1,6 +1,93 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is commit cf2e3f8. It delivers the same ``orbg_top`` as release 1.0, from the same RTL
+and testbench, with a new clock distribution at the top, a faster clock tree in the tile and a
+post-route ECO stage in the flow. ``make signoff`` on a clean checkout of this commit rebuilt both
+levels to byte-identical GDS and ended with exit 0 in 93.2 minutes, with SIGNOFF PASS at both levels
+and every recorded figure equal (run 009). The tile gives SIGNOFF PASS in its ``--release`` run. The
+top's first ``--release`` run failed its faults check on a stale copy of the workload activity, and
+its second run is recorded in run 009.
+
+What changed and why:
+
+* ``core_clk`` at the top runs from the port on two trunk buffers and a three-level H-tree of sixteen
+  SLVT buffers, on M6 and M7 with double spacing, to one tap for each tile column. The tree builder
+  builds only the local tree below each tap, with the column's tile clock pins among its sinks, and
+  copies clock gates whose registers lie apart. In release 1.0 the tree was the tree builder's own,
+  with every register behind one chain to the die centre, and its latest registers were 400.1 ps
+  from the port, over the specification's 400 ps. The largest insertion delay is now 348.2 ps, and a
+  second placement of the top gives a figure within 5.4 ps of it.
+* The tile's tree uses SLVT buffers and clusters of up to 40 registers over 40 um, which takes its
+  insertion delay from 175.8 to 139.8 ps and leaves one level fewer below each clock gate.
+* The SRAM clock pins are aimed at the mean arrival of the top's flip-flops, and come 3 to 9 ps before
+  it, where release 1.0 clocked them 39 to 45 ps after it with no stated aim.
+* The flow repairs setup and hold on the routed, extracted layout in an ECO stage between detailed
+  routing and the final stage, and routes again only the nets that it touched. The top keeps a hold
+  margin of 14 ps and a setup margin of 40 ps. Its fast-corner hold at sign-off is +14.6 ps, where
+  release 1.0 had +3.7 ps.
+* The proof of the routed top's netlist pairs each copy of a clock gate with its gate.
+
+Figures at a glance
+-------------------
+
+All figures are from run 009 (runs/009-release-1.1.rst) on the layouts of the release commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - ``orbg_tile``
+     - ``orbg_top``
+   * - sign-off verdict
+     - SIGNOFF PASS (``--release``)
+     - SIGNOFF PASS (clean checkout)
+   * - setup slack, slow corner
+     - +39.6 ps
+     - +66.1 ps (flat +39.7 ps, inside a tile)
+   * - hold slack, fast corner
+     - +13.0 ps
+     - +14.6 ps (flat +13.0 ps)
+   * - register-file read and early stop, flat, slow
+     -
+     - +39.7 ps and +100.1 ps
+   * - static IR drop at sign-off
+     - 0.22%
+     - 1.73%
+   * - clock insertion delay, slow (``core_clk``)
+     - 139.8 ps
+     - 348.2 ps, skew 26.8 ps
+   * - placed cells
+     - 10,637
+     - 65,478 (235,670 with the tiles)
+   * - die area
+     - 3,288.78 um2
+     - 125,344 um2
+   * - power, workload at the typical corner
+     - 1.31 mW
+     - 71.6 mW with the tiles and SRAMs
+   * - throughput
+     -
+     - one codeword every 48 core cycles
+
+Known limits
+------------
+
+* The SRAM has a typical-corner view and no layout. Paths that touch it, and the top's power and
+  drop, are estimates, and its cells are empty in the top's GDS.
+* One of the top's 20 control mutants survives (a spine slot's reset synchronizer stuck released),
+  because no input can make it visible.
+* One codeword every 48 core cycles holds from 14 tiles up. This release has 16.
+* The timing views cover the functional mode only, and the constraints have no capture mode.
+* No SoC floorplan was built, so the keep-out and the placement of two instances are rules that
+  no check has run on.
+* The H-tree needs a power of two of tile columns, which ``TILES`` of 16 gives. Another count stops
+  the clock tree step with a message.
+
 Release 1.0
 -----------
 

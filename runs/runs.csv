@@ -30,3 +30,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,utilization_pc
 007g,orbg_top,grt,24.7,0.0,10.4,0,,63241,,52,,007-closure.rst
 007g,orbg_top,final,30.3,0.0,7.5,0,0,63241,63818,52,7.9,007-closure.rst
 007g,orbg_top,signoff,33.9,0.0,3.7,0,0,63241,63818,52,7.9,007-closure.rst
+009,orbg_tile,final,34.1,0.0,13.4,0,0,1996,10637,66,2.8,009-release-1.1.rst
+009,orbg_tile,signoff,39.6,0.0,13.0,0,0,1996,10637,66,2.8,009-release-1.1.rst
+009,orbg_top,grt,51.1,0.0,14.0,0,,63264,,52,,009-release-1.1.rst
+009,orbg_top,eco,56.3,0.0,15.1,0,0,63427,65478,52,10.4,009-release-1.1.rst
+009,orbg_top,signoff,66.1,0.0,14.6,0,0,63427,65478,52,10.4,009-release-1.1.rst
