@@ -8,9 +8,8 @@ Release 1.1 is commit cf2e3f8. It delivers the same ``orbg_top`` as release 1.0,
 and testbench, with a new clock distribution at the top, a faster clock tree in the tile and a
 post-route ECO stage in the flow. ``make signoff`` on a clean checkout of this commit rebuilt both
 levels to byte-identical GDS and ended with exit 0 in 93.2 minutes, with SIGNOFF PASS at both levels
-and every recorded figure equal (run 009). The tile gives SIGNOFF PASS in its ``--release`` run. The
-top's first ``--release`` run failed its faults check on a stale copy of the workload activity, and
-its second run is recorded in run 009.
+and every recorded figure equal (run 009). Both levels give SIGNOFF PASS in ``--release`` runs, the top's
+on its second run, after the first failed its faults check on a stale copy of the workload activity.
 
 What changed and why:
 
@@ -43,9 +42,9 @@ All figures are from run 009 (runs/009-release-1.1.rst) on the layouts of the re
    * - Figure
      - ``orbg_tile``
      - ``orbg_top``
-   * - sign-off verdict
-     - SIGNOFF PASS (``--release``)
-     - SIGNOFF PASS (clean checkout)
+   * - sign-off verdict, ``--release``
+     - SIGNOFF PASS
+     - SIGNOFF PASS
    * - setup slack, slow corner
      - +39.6 ps
      - +66.1 ps (flat +39.7 ps, inside a tile)

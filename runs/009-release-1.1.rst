@@ -109,7 +109,11 @@ failed as it must on it::
 
 The copy is refreshed by ``make ir-split`` after a top sign-off run, which was not done between the
 record and the release run. It was done then, and a second ``--release`` run of the top was started
-on the same layouts. That run had not ended when this record was written.
+on the same layouts::
+
+  PASS  faults       9 of 9 items passed, 124 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS orbg_top: 31 passed; not applicable: frozen, antenna, rebuilt
 
 Clean checkout: ``make signoff`` ran on a fresh clone of cf2e3f8 with an empty build folder, beside
 the locked limits as CI has them, while the release runs used the same machine. It took 93.2 minutes

@@ -11,14 +11,12 @@ four SRAMs, pattern generator, hit collector and egress.
 
 ![orbg_top, routed, 500.3 x 250.6 um, run 009](doc/images/orbg_top.png)
 
-**Status: release 1.1, commit cf2e3f8.** `make signoff` on a clean checkout of that commit, with an
-empty build folder, rebuilt both levels to byte-identical GDS and ended with exit 0 in 93.2 minutes:
-both levels SIGNOFF PASS with every recorded figure compared and equal, and every project check passes
-(run 009). The tile gives SIGNOFF PASS in its `--release` run. The top's first `--release` run failed
-its faults check, because the drop split's copy of the workload activity was that of release 1.0 and
-the split's clean run failed on it; with the copy refreshed, a second `--release` run of the top was
-started, and its result is not yet recorded here. `core_clk` now runs on a designed trunk and H-tree to
-one tap a tile column, with the tree builder's local trees below, and reaches its latest flip-flops
+**Status: release 1.1, commit cf2e3f8, signed off.** Both levels give SIGNOFF PASS in `--release`
+runs on the layouts of that commit, with every recorded figure compared and equal; the top's passed on
+its second run, after its first failed the faults check on a stale copy of the workload activity.
+`make signoff` on a clean checkout of the commit, with an empty build folder, rebuilt both levels to
+byte-identical GDS and ended with exit 0 in 93.2 minutes, and every project check that it ran passes
+(run 009). `core_clk` now runs on a designed trunk and H-tree to one tap a tile column, with the tree builder's local trees below, and reaches its latest flip-flops
 348.2 ps after the pin at the slow corner, 13% under the specification's 400 ps and inside the 360 ps
 aimed at. A post-route ECO stage repairs the routed layout of both levels. signoff/pending is empty.
 The RTL is frozen at commit cf082f0 (run 006). The release notes are in doc/release_notes.rst.
@@ -114,6 +112,9 @@ and equivalence tools, their versions and which of them runs each step are liste
 
 ## Open
 
+- `make signoff` at the release commit skips the named-path reports (`paths-tile`, `paths-top`), as it
+  did in release 1.0, because their shorthands shared one pattern rule. Commit c39f6bf fixes the rule,
+  and both reports pass when run by hand on the release layouts (run 009).
 - One of the top's 20 control mutants survives: one spine slot's reset synchronizer stuck released. It
   reaches no output, because every register that the slot reset clears is also cleared at its source
   (specification, Resets), so it stays listed as a miss of the bench.
