@@ -130,7 +130,7 @@ export PLATFORM_DIR TECH_LEF SC_LEFS SLOW_LIBS MACRO_LEFS MACRO_LIBS DONT_USE_CE
 export RTL_FILES SDC_FILE BLACKBOXES SYNTH_EFFORT
 export CORE_UTILIZATION PLACE_GROWTH CORE_MARGIN PIN_LAYER SIGNAL_LAYERS CLOCK_LAYERS
 export DIE_ASPECT DIE_MARGIN_X DIE_MARGIN_Y TILE_CHANNEL MACRO_HALO SRAM_GAP SRAM_STACK_GAP SLOT_PREFIX SLOT_WIDTH
-export SCAN_CHAINS SCAN_SYNC_FIRST PLACE_DENSITY PLACE_SEED
+export SCAN_CHAINS SCAN_SYNC_FIRST PLACE_DENSITY PLACE_SEED SPARE_REGION SPARE_GRID SPARE_EXTRA
 export CORNERS TYPICAL_LIBS FAST_LIBS MACRO_SLOW_LIBS MACRO_FAST_LIBS
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SLEW CTS_MAX_SKEW CTS_MAX_SINK_SLEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_NDR
 export CTS_DETACHED_MACROS CTS_DETACHED_PIN CTS_MACRO_BUFFER CTS_MACRO_OFFSET CTS_MACRO_BUFFER_DELAY SETUP_MARGIN HOLD_MARGIN
@@ -196,7 +196,7 @@ $(DIR)/4_pdn.odb: $(DIR)/4_pdn.inputs
 
 # placement
 $(DIR)/5_place.inputs: $(DIR)/4_pdn.odb FORCE
-	$(call stamp,$< flow/place.tcl flow/stitch.tcl $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS) SIGNAL_LAYERS CLOCK_LAYERS SCAN_CHAINS SCAN_SYNC_FIRST PLACE_DENSITY PLACE_SEED PLACE_THREADS)
+	$(call stamp,$< flow/place.tcl flow/stitch.tcl flow/spares.tcl $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS) SIGNAL_LAYERS CLOCK_LAYERS SCAN_CHAINS SCAN_SYNC_FIRST PLACE_DENSITY PLACE_SEED PLACE_THREADS SPARE_REGION SPARE_GRID SPARE_EXTRA CTS_TRUNK_TILE)
 
 $(DIR)/5_place.odb: $(DIR)/5_place.inputs
 	INPUT_DB=$(DIR)/4_pdn.odb $(RUN_PNR_PLACE) -log $(DIR)/5_place.log flow/place.tcl > /dev/null
@@ -238,7 +238,7 @@ $(DIR)/8_eco.odb: $(DIR)/8_eco.inputs
 	@grep '^eco:' $(DIR)/8_eco.log
 
 $(DIR)/9_final.inputs: $(DIR)/8_eco.odb FORCE
-	$(call stamp,$< flow/final.tcl $(CORNER_INPUTS),$(CORNER_SETTINGS) FILL_CELLS)
+	$(call stamp,$< flow/final.tcl flow/spare_check.tcl $(CORNER_INPUTS),$(CORNER_SETTINGS) FILL_CELLS)
 
 $(DIR)/9_final.odb: $(DIR)/9_final.inputs
 	INPUT_DB=$(DIR)/8_eco.odb $(RUN_PNR_ROUTE) -log $(DIR)/9_final.log flow/final.tcl > /dev/null
@@ -283,11 +283,11 @@ HANDOFF_CONFIG := signoff/$(LEVEL).toml
 HANDOFF_BUMPS := $(if $(filter orbg_top,$(LEVEL)),$(LEVEL)_bumps.csv)
 HANDOFF_FILES := $(LEVEL).odb $(LEVEL).def $(LEVEL).gds $(notdir $(HANDOFF_VIEWS)) $(LEVEL).v \
   $(LEVEL)_slow.spef $(LEVEL)_fast.spef $(LEVEL)_func.sdc $(LEVEL)_shift.sdc $(LEVEL)_pins.csv $(HANDOFF_BUMPS) \
-  $(LEVEL)_checks.txt
+  $(LEVEL)_checks.txt $(LEVEL)_spares.csv
 
 $(HANDOFF_WORK)/handoff.inputs: $(DIR)/final.gds $(DIR)/$(LEVEL).lef FORCE
 	@mkdir -p $(HANDOFF_WORK)
-	$(call stamp,$(DIR)/9_final.odb $(DIR)/9_final.def $(DIR)/9_final.v $(DIR)/final.gds $(HANDOFF_VIEWS) $(DIR)/views.sdc flow/handoff.tcl scripts/handoff.py $(HANDOFF_CONFIG) $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS) PIN_LAYER HANDOFF_FILES)
+	$(call stamp,$(DIR)/9_final.odb $(DIR)/9_final.def $(DIR)/9_final.v $(DIR)/final.gds $(DIR)/9_final_spares.csv $(HANDOFF_VIEWS) $(DIR)/views.sdc flow/handoff.tcl scripts/handoff.py $(HANDOFF_CONFIG) $(LAYOUT_INPUTS),$(LAYOUT_SETTINGS) PIN_LAYER HANDOFF_FILES)
 
 $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_WORK)/handoff.inputs
 	rm -rf $(HANDOFF_DIR)
@@ -296,6 +296,7 @@ $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_WORK)/handoff.inputs
 	cp $(DIR)/9_final.def $(HANDOFF_DIR)/$(LEVEL).def
 	cp $(DIR)/final.gds $(HANDOFF_DIR)/$(LEVEL).gds
 	cp $(DIR)/9_final.v $(HANDOFF_DIR)/$(LEVEL).v
+	cp $(DIR)/9_final_spares.csv $(HANDOFF_DIR)/$(LEVEL)_spares.csv
 	cp $(HANDOFF_VIEWS) $(HANDOFF_DIR)
 	$(if $(HANDOFF_BUMPS),$(PYTHON_EXE) scripts/handoff.py bumps $(HANDOFF_CONFIG) $(HANDOFF_DIR)/$(LEVEL).lef \
 	  $(HANDOFF_DIR)/$(HANDOFF_BUMPS) > $(HANDOFF_WORK)/bumps.log || { cat $(HANDOFF_WORK)/bumps.log; exit 1; })
@@ -337,6 +338,19 @@ check: $(CHECK_DB)
 paths: $(CHECK_DB)
 	INPUT_DB=$(CHECK_DB) $(RUN_PNR) -log $(DIR)/paths.log scripts/report_paths.tcl > /dev/null
 	@cat $(DIR)/paths.txt
+
+# trial of the metal-only change on the routed layout's spares, with placement parasitics
+ECO_MAP_SETTINGS = ECO_CAP_FIELD='$(ECO_CAP_FIELD)' ECO_CAP_REGISTER='$(ECO_CAP_REGISTER)' ECO_CAP_LSB=$(ECO_CAP_LSB) ECO_CAP_WIDTH=$(ECO_CAP_WIDTH) \
+  ECO_CAP_LIMIT=$(ECO_CAP_LIMIT) ECO_REACH=$(ECO_REACH) ECO_USED='$(ECO_USED)' ECO_SPARES=$(DIR)/9_final_spares.csv
+ECO_TRIAL_DIR ?= $(DIR)/eco_trial
+
+.PHONY: eco-trial
+eco-trial: $(DIR)/9_final.odb
+	@mkdir -p $(ECO_TRIAL_DIR)
+	INPUT_DB=$(DIR)/9_final.odb ECO_MODE=trial ECO_DIR=$(ECO_TRIAL_DIR) $(ECO_MAP_SETTINGS) \
+	  $(RUN_PNR_ROUTE) -log $(ECO_TRIAL_DIR)/eco_map.log flow/metal_eco.tcl > /dev/null \
+	  || { grep '^eco_map: FAIL' $(ECO_TRIAL_DIR)/eco_map.log || tail -n 5 $(ECO_TRIAL_DIR)/eco_map.log; exit 1; }
+	@cat $(ECO_TRIAL_DIR)/eco_map.txt
 
 # constraints and taps of the placed design, before routing
 early: $(DIR)/5_place.odb

@@ -104,6 +104,10 @@ Each level's folder holds the files below, named after the level.
      - ``func``, ``shift``
      - the result lines of the checks that the views passed as they were
        written
+   * - ``<level>_spares.csv``
+     - all
+     - all
+     - every spare cell with its group, function, cell, location and tied pins
 
 The SoC's timing must use ``orbg_top_slow.lib`` for setup and
 ``orbg_top_fast.lib`` for hold, in functional mode, and needs no tile view for
@@ -500,6 +504,22 @@ given below.
      - +336.3
      - +270.9
      - +136.5
+
+Spare cells
+-----------
+
+Both levels hold spare cells in their base layers, for a change of function
+that is made in the lower metal layers only. A group is one row of 14 cells:
+two inverters, a BUFx2 and a BUFx4f, two NAND2 and two NOR2 at x1, an AOI22 and
+an OAI22 (with an inverter they make the multiplexer that the library lacks),
+an XOR2, a flip-flop without scan, and a TIEHI and a TIELO for the inputs. The
+gates and the flip-flop are LVT. The top holds 72 groups over its spine, more of
+them at the control logic, and each tile 12, about 1% of each level's
+standard-cell area. Every spare is locked in place and its inputs are tied, so
+it has no timing and draws only leakage. ``<level>_spares.csv`` lists them. The
+spare flip-flops are outside the clock trees and the scan chains, and their
+outputs are open. A metal-only change that uses spares is delivered as a new
+release of the block, with new masks for the layers that it names.
 
 Known limits
 ------------

@@ -1191,3 +1191,84 @@ ports, chain j of tile t on scan port 3t + j. The top adds 16 core chains and
 one fabric chain, stitched by location after placement, with the fabric chain on
 the highest scan port. A synchronizer's first stage is stitched right before
 its second stage, so that no chain ends on one.
+
+Spare cells
+-----------
+
+Both levels hold groups of spare cells in their base layers, so that a late
+change of function can be made by wiring alone, with new masks for the lower
+metal layers only. A group holds the cells that a small patch needs, in one row
+5.454 um wide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 8 44
+
+   * - Function
+     - Cell
+     - Count
+     - Use in a patch
+   * - inverter
+     - ``INVx1_ASAP7_75t_L``
+     - 2
+     - polarity, and the select's complement of a multiplexer
+   * - buffer
+     - ``BUFx2_ASAP7_75t_L``, ``BUFx4f_ASAP7_75t_L``
+     - 1 each
+     - a long spare net or a net of several loads
+   * - NAND, NOR
+     - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - 2 each
+     - any gate, with the inverters
+   * - AOI22, OAI22
+     - ``AOI22x1_ASAP7_75t_L``, ``OAI22x1_ASAP7_75t_L``
+     - 1 each
+     - a two-input multiplexer with an inverter (the library has no
+       multiplexer cell), or a NOR2 with two inputs tied high
+   * - XOR
+     - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - a compare or a parity bit
+   * - flip-flop
+     - ``DFFHQNx1_ASAP7_75t_L``
+     - 1
+     - a register without scan
+   * - tie cells
+     - ``TIEHIx1_ASAP7_75t_R``, ``TIELOx1_ASAP7_75t_R``
+     - 1 each
+     - the group's constant inputs
+
+The gates and the flip-flop are LVT. A patch lengthens the nets of the paths
+that it joins, which already meet the core clock with the base's cells, so the
+spares are one threshold faster than the base's RVT logic. LVT counts against no
+limit, and SLVT would add to the 25% share. The tie cells are RVT like the
+base's.
+
+The top holds 72 groups. A grid of 15 by 4 groups covers the spine between the
+two tile rows, at a pitch of 33.1 by 31.3 um, which puts every cell of the
+spine within 25 um of a group. The control modules get more: four groups at the
+configuration (``u_config``) and two each at the parser, the generator, the hit
+collector and the egress, each set at the median cell of its part of the
+module. The tile holds 12 groups on a grid of 4 by 3 over its core, which
+spreads them over the register file and the hit logic.
+
+The groups are placed after the first global placement and the scan stitch, by
+``flow/spares.tcl``, which finds the region and the free row spans by query and
+places each group in the free span nearest its point. They are locked there.
+Each gate's inputs are tied to the group's tie cells so that its output rests at
+0, and every output stays open. The spare gates, the tie cells and the tie nets
+are dont_touch, so that no repair removes, resizes or buffers them. The
+flip-flops are not, because the tree builder stops on a dont_touch flip-flop.
+Their clock and data are tied low, which keeps them outside the clock trees,
+and they are no scan flip-flops, so no chain reaches them. The final stage
+checks, after the clock tree and every repair, that each spare is still in
+place with its cell and its tied pins, and fails otherwise. It writes the list
+of spares by group, function and location that an ECO reads
+(``9_final_spares.csv``), and the largest distance from a cell to the nearest
+group's centre.
+
+A patch that needs a register clocks a spare flip-flop from the nearest leaf net
+of the local clock tree, and takes its data from the patch. That adds a sink to
+the clock tree, so the ECO's sign-off configuration must list the flip-flop
+under the ``frozen`` check's ``except``, with the reason. The spare flip-flop
+stays outside the scan chains, so its stuck-at faults are not tested by scan.

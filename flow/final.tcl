@@ -11,6 +11,9 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose
 
+# spares as placed, after the clock tree and every repair
+source flow/spare_check.tcl
+
 # wiring, antennas and router rules
 check_antennas -report_file $out/9_final_antenna.rpt
 drt::check_drc -output_file $out/9_final_drc.rpt

@@ -26,6 +26,11 @@ PDN_SCRIPT := flow/tile_pdn.tcl
 # placement
 PLACE_DENSITY := 0.70
 PLACE_SEED := 1
+# spare cells: twelve groups of fourteen cells on a grid over the core, which spreads them over the
+# register file and the hit logic, about 0.9% of the standard-cell area
+SPARE_REGION := core
+SPARE_GRID := 4 3
+SPARE_EXTRA :=
 
 # clock tree
 # The skew bound keeps the registers on the port paths within 30 ps of the mean arrival. A sink slew

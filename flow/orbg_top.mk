@@ -38,6 +38,13 @@ PLACE_THREADS := 8
 # spreads into the free spine beside it.
 PLACE_DENSITY := 0.50
 PLACE_SEED := 1
+# spare cells: a grid of 15 by 4 groups over the spine leaves every cell there within 25 um of one,
+# and the control modules get two more each, about 1.1% of the standard-cell area. The configuration
+# gets four, because the trial of the cap change on two left its last data bits' gates 15 to 21 um from
+# their loads, with 7 ps of setup slack at the slow corner.
+SPARE_REGION := spine
+SPARE_GRID := 15 4
+SPARE_EXTRA := u_config:4 u_ingress.u_parser:2 u_generator:2 u_collector:2 u_egress:2
 # clock tree
 # core_clk runs from the port on a designed trunk and H-tree to one tap a tile column (flow/top_clock.tcl),
 # and the tree builder builds the local tree of each column below its tap, with the column's tile clock
@@ -95,3 +102,13 @@ IMAGE_WIDTH := 640
 # The SRAM abstract ships without a layout, so its cell stays empty in the GDS.
 GDS_FILES += $(TILE_VIEWS)/final.gds
 GDS_ALLOW_EMPTY := fakeram.*
+
+# metal-only change of release 1.2.1
+# The header's cap field is bits 27:16 of the ingress FIFO's head word, and a control packet with a
+# cap above the limit sets the limit. Spares are taken within the reach of the pin that they drive.
+ECO_CAP_FIELD := u_ingress.u_fifo.head_word_q
+ECO_CAP_LSB := 16
+ECO_CAP_REGISTER := u_config.cap_q
+ECO_CAP_WIDTH := 12
+ECO_CAP_LIMIT := 3072
+ECO_REACH := 30

@@ -7,6 +7,9 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::e
 source flow/stitch.tcl
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
+# spare cells, locked where the placement leaves room
+source flow/spares.tcl
+
 # ports and electrical rules
 estimate_parasitics -placement
 buffer_ports
