@@ -228,7 +228,10 @@ class Tracer:
         missing = [name for name in flops if name not in visited]
         if missing:
             raise ChainError(f"{module.name}: {len(missing)} of {len(flops)} scan flops are on no chain, such as {missing[0]}")
-        plain = [name for cell, name, pins in module.instances if FLOP.match(cell) and not SCAN_FLOP.match(cell) and not cell.startswith("DFFASR")]
+        # A spare flop has its clock tied off and stays out of the chains until a change wires it.
+        tied = {net for cell, name, pins in module.instances if cell.startswith(("TIEHI", "TIELO")) for net in pins.values()}
+        plain = [name for cell, name, pins in module.instances if FLOP.match(cell) and not SCAN_FLOP.match(cell)
+                 and not cell.startswith("DFFASR") and pins.get("CLK") not in tied]
         if plain:
             raise ChainError(f"{module.name}: {len(plain)} flops without scan, such as {plain[0]}")
         for cell, name, pins in module.instances:
