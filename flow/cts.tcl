@@ -42,7 +42,7 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
 # macro clock pins onto the register tree
 # Each macro gets a buffer of its own on a net of the tree that feeds the nearest leaf buffer, so that
 # its pin load stays off the registers' clock slew. Of the nets from that leaf up to the root, it takes
-# the one whose arrival puts the macro nearest CTS_MACRO_OFFSET from the mean of the registers.
+# the one that puts the macro pin nearest CTS_MACRO_OFFSET from the mean of the registers.
 proc leaf_nets {root} {
   set leaves {}
   set nets [list $root]
@@ -118,29 +118,51 @@ foreach entry $macro_clocks {
     set total [expr {$total + [get_property $pin arrival_max_rise]}]
     incr count
   }
-  set aim [expr {$total / $count + $::env(CTS_MACRO_OFFSET) - $::env(CTS_MACRO_BUFFER_DELAY)}]
+  set aim [expr {$total / $count + $::env(CTS_MACRO_OFFSET)}]
 
-  # the net of the path from the root to that leaf nearest the aim
-  set chosen $best
+  # the nets of the path from that leaf up to the root
+  set candidates {}
   set net $best
   while {1} {
     set source [driver $net]
-    if {$source eq ""} break
-    if {abs([arrival $source] - $aim) < abs([arrival [driver $chosen]] - $aim)} {
-      set chosen $net
-    }
+    if {$source eq "" || [$net isDoNotTouch]} break
+    lappend candidates $net
     set input [[$source getInst] findITerm A]
     if {$input eq "NULL"} break
     set net [$input getNet]
     if {[driver $net] eq ""} break
   }
-  $iterm connect $chosen
+
+  # The macro's own buffer is placed first. Its input is then tried on each net of the path, and the
+  # buffer in each of the given cells, with the arrival at the macro pin read each time, because one
+  # step of the tree is 20 to 30 ps and the buffer's delay into the pin varies with the cell and the wire.
+  $iterm connect $best
   set name [[$iterm getInst] getName]
-  set buffer [insert_buffer -buffer_cell $::env(CTS_MACRO_BUFFER) -load_pins [get_pins $name/$::env(CTS_DETACHED_PIN)] \
+  set buffer [insert_buffer -buffer_cell [lindex $::env(CTS_MACRO_BUFFER) 0] -load_pins [get_pins $name/$::env(CTS_DETACHED_PIN)] \
     -location [list [expr {double($x) / $dbu - 2.0}] [expr {double($y) / $dbu}]] \
     -buffer_name clkbuf_macro -net_name clknet_macro]
-  puts [format "cts: %s clock behind %s on %s, aim %.1f ps" $name [get_full_name $buffer] [$chosen getName] \
-    [expr {$aim + $::env(CTS_MACRO_BUFFER_DELAY)}]]
+  set buffer_inst [$block findInst [get_full_name $buffer]]
+  set buffer_input [$buffer_inst findITerm A]
+  set chosen ""
+  foreach net $candidates {
+    $buffer_input disconnect
+    $buffer_input connect $net
+    foreach cell $::env(CTS_MACRO_BUFFER) {
+      $buffer_inst swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      set reached [get_property [get_pins $name/$::env(CTS_DETACHED_PIN)] arrival_max_rise]
+      if {$chosen eq "" || abs($reached - $aim) < abs($chosen_arrival - $aim)} {
+        set chosen [list $net $cell]
+        set chosen_arrival $reached
+      }
+    }
+  }
+  lassign $chosen net cell
+  $buffer_input disconnect
+  $buffer_input connect $net
+  $buffer_inst swapMaster [[ord::get_db] findMaster $cell]
+  puts [format "cts: %s clock behind %s (%s) on %s, aim %.1f ps, estimated %.1f ps" $name [get_full_name $buffer] \
+    $cell [$net getName] $aim $chosen_arrival]
 }
 
 # constraints again with the tree

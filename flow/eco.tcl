@@ -85,9 +85,11 @@ proc named_nets {text} {
   return $found
 }
 
+# The slack is read as it stands, so that a buffer of repair_design on a critical net is repaired too.
 proc missed {check margin} {
+  set side [expr {$check eq "setup" ? "max" : "min"}]
   foreach corner $::env(CORNERS) {
-    if {[dict get $::before $corner $check worst] < $margin} {
+    if {[worst_slack -$side -corner $corner] < $margin} {
       return 1
     }
   }

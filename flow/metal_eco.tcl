@@ -442,12 +442,12 @@ foreach entry $limit_pins {
 close $pins_file
 
 # timing of the changed paths
-# The trial reads the parasitics estimated from placement. The patch's own timing is read on the
-# routed and extracted result.
+# The trial reads the parasitics estimated from placement. The patch is timed once it is routed and
+# extracted (flow/eco_check.tcl).
 if {$::env(ECO_MODE) eq "trial"} {
   estimate_parasitics -placement
+  source flow/eco_timing.tcl
 }
-source flow/eco_timing.tcl
 
 if {$::env(ECO_MODE) eq "patch"} {
   write_def $out/patched.def

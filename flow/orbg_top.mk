@@ -49,8 +49,8 @@ SPARE_EXTRA := u_config:4 u_ingress.u_parser:2 u_generator:2 u_collector:2 u_egr
 # core_clk runs from the port on a designed trunk and H-tree to one tap a tile column (flow/top_clock.tcl),
 # and the tree builder builds the local tree of each column below its tap, with the column's tile clock
 # pins among the sinks, so that the tiles' own insertion delay is balanced against the spine registers.
-# The SRAMs are hung on the register tree after it, aimed at the registers' mean arrival. The aim is
-# given as the tree step's estimate, which reads the local trees about 50 ps later than extraction.
+# The SRAMs are hung on the register tree after it, aimed at the registers' mean arrival as the tree
+# step estimates both.
 CTS_TRUNK_SCRIPT := flow/top_clock.tcl
 CTS_TRUNK_TILE := orbg_tile
 CTS_TRUNK_SEGMENT := 130
@@ -68,9 +68,13 @@ CTS_NDR := root_only
 CTS_CLONE_GATES := 1
 CTS_DETACHED_MACROS := fakeram7_128x64
 CTS_DETACHED_PIN := clk
-CTS_MACRO_BUFFER := BUFx4_ASAP7_75t_L
-CTS_MACRO_OFFSET := -50
-CTS_MACRO_BUFFER_DELAY := 25
+# An SRAM's clock pin loads its buffer with about 25 fF. A BUFx4 took 78 ps and an 87 ps slew into it
+# at the slow corner, against the 25 ps that the aim had assumed, so the pins of release 1.2's first
+# layout came 14 to 20 ps after the registers' mean. The aim is now read at the pin itself, for each net
+# of the path and each of these buffers, whose delays into the pin lie a few picoseconds apart.
+CTS_MACRO_BUFFER := BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
+  BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
+CTS_MACRO_OFFSET := 0
 
 # timing repair
 # With a hold margin of 10 ps the routed top read +10.5 ps in the flow and +8.0 ps on fabric_clk in flat
