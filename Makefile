@@ -20,8 +20,7 @@ top: tile
 
 # every level to GDS, then the sign-off command on each, the tile first, and the project's own checks
 # Every step runs even after a failure, so that one run lists every miss, and the target fails at the end.
-# Only the project checks' line calls make, so that make -n runs no sign-off. The drop split reads the
-# workload activity that each level's sign-off run leaves.
+# Only the project checks' line calls make, so that make -n runs no sign-off.
 SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
 
 .PHONY: signoff

@@ -2,6 +2,8 @@ set level $::env(IR_LEVEL)
 set out $::env(IR_DIR)
 set volts $::env(IR_VOLTS)
 set activity $::env(IR_ACTIVITY_FILE)
+set key $::env(IR_ACTIVITY_KEY)
+set netlist $::env(IR_NETLIST)
 set nets {VDD VSS}
 set lines {}
 set failures {}
@@ -45,7 +47,7 @@ set libs $::env(IR_LIBS)
 set db $::env(IR_DB)
 set sdc $::env(IR_SDC)
 set limits $::env(IR_LIMITS)
-set inputs [concat $lefs $libs $db $sdc $limits $activity]
+set inputs [concat $lefs $libs $db $sdc $limits $activity $key $netlist]
 if {$level eq "orbg_top"} {
   set sources $::env(IR_SOURCES)
   set tile_result $::env(IR_TILE_RESULT)
@@ -57,6 +59,31 @@ foreach file $inputs {
   }
 }
 if {[llength $failures]} {
+  finish
+}
+
+# activity key
+# The key holds the hash of every file that the workload run read, so an activity simulated on another
+# netlist, bench or cell model is refused here, whatever the files' dates told make.
+set changed {}
+set named 0
+set count 0
+foreach line [split [read_text $key] \n] {
+  if {![regexp {^([0-9a-f]{64})  (.+)$} $line -> hash file]} continue
+  incr count
+  if {$file eq $netlist} {
+    set named 1
+  }
+  if {![file readable $file] || [lindex [exec sha256sum $file] 0] ne $hash} {
+    lappend changed $file
+  }
+}
+if {!$named} {
+  fail "$key does not name $netlist, so $activity was not simulated on it"
+  finish
+}
+if {[llength $changed]} {
+  fail "$activity was simulated on another [lindex $changed 0] ([llength $changed] of the $count files in $key differ); remove it and run make ir-split again"
   finish
 }
 
@@ -102,37 +129,74 @@ write_spef $out/$level.spef
 read_spef $out/$level.spef
 
 # cell power
-# The activity is that of the workload run on this level's final netlist, which the sign-off run leaves
-# as a script of pin activities, so the drop is found at the power that the sign-off command reports.
-namespace eval ::so {}
-set stream [open $activity]
-while {[gets $stream line] >= 0} {
-  if {[string match {set "::so::activity(*} $line]} {
-    eval $line
+# The workload run's SAIF gives each net of the design its transitions and its time high, and every pin
+# on the net takes them, as the sign-off command annotates its own activity. Nets inside the blocks below
+# the design are left out.
+proc read_activity {file scope} {
+  set units {fs 1e-15 ps 1e-12 ns 1e-9 us 1e-6}
+  set stream [open $file]
+  set nested {}
+  set inside 0
+  set activity {}
+  set duration ""
+  while {[gets $stream line] >= 0} {
+    set line [string trim $line]
+    if {[regexp {^\(TIMESCALE\s+(\d+)\s*(\w+)\)$} $line -> count unit] && [dict exists $units $unit]} {
+      set tick [expr {$count * [dict get $units $unit]}]
+    } elseif {[regexp {^\(DURATION\s+(\d+)\)$} $line -> ticks]} {
+      set duration $ticks
+    } elseif {[regexp {^\((\S+)\s+\(T0\s+(\d+)\)\s+\(T1\s+(\d+)\)\s+\(TX\s+\d+\)\s+\(TC\s+(\d+)\)} $line -> name low high toggles]} {
+      if {$inside} {
+        dict set activity [string map {\\ {}} $name] [list $toggles [expr {$low + $high ? double($high) / ($low + $high) : 0.0}]]
+      }
+    } else {
+      foreach {- word name} [regexp -all -inline {\((\w*)\s*([^\s()]*)} $line] {
+        lappend nested [list $word [string map {\\ {}} $name]]
+      }
+      foreach - [regexp -all -inline {\)} $line] {
+        set nested [lrange $nested 0 end-1]
+      }
+      set path {}
+      foreach entry $nested {
+        if {[lindex $entry 0] eq "INSTANCE"} {
+          lappend path [lindex $entry 1]
+        }
+      }
+      set inside [expr {[join $path /] eq $scope && [lindex $nested end 0] eq "NET"}]
+    }
   }
+  close $stream
+  if {![info exists tick] || $duration eq "" || !$duration} {
+    return {}
+  }
+  return [list [expr {$duration * $tick}] $activity]
 }
-close $stream
-if {![array size ::so::activity]} {
-  fail "$activity gives no pin activity"
+
+lassign [read_activity $activity $::env(IR_ACTIVITY_SCOPE)] seconds net_activity
+if {![dict size $net_activity]} {
+  fail "$activity gives no net activity under $::env(IR_ACTIVITY_SCOPE)"
   finish
 }
 
-# The workload gives transitions a second, and the timer takes them a time unit.
+# The SAIF counts transitions over the whole run, and the timer takes them a time unit.
 set scale [sta::unit_scale time]
-proc apply_activity {objects option} {
-  set count 0
-  foreach object $objects {
-    set name [string map {\\ {} / .} [get_full_name $object]]
-    if {![info exists ::so::activity($name)]} continue
-    lassign $::so::activity($name) rate duty
-    set_power_activity $option $object -density [expr {$rate * $::scale}] -duty $duty
-    incr count
+set annotated 0
+foreach net [get_nets *] {
+  set name [string map {\\ {}} [get_full_name $net]]
+  if {![dict exists $net_activity $name]} continue
+  lassign [dict get $net_activity $name] toggles duty
+  set density [expr {$toggles / $seconds * $scale}]
+  set pins [get_pins -quiet -of_objects $net]
+  if {[llength $pins]} {
+    set_power_activity -pins $pins -density $density -duty $duty
+    incr annotated [llength $pins]
   }
-  return $count
+  set port [get_ports -quiet $name]
+  if {[llength $port] && [get_property $port direction] eq "input"} {
+    set_power_activity -input_ports $port -density $density -duty $duty
+  }
 }
 set pins [get_pins -hierarchical *]
-set annotated [apply_activity $pins -pins]
-apply_activity [all_inputs] -input_ports
 set share [expr {[llength $pins] ? 100.0 * $annotated / [llength $pins] : 0.0}]
 if {$share < 95.0} {
   fail [format "the workload gives the activity of %.1f%% of the pins, under 95%%" $share]

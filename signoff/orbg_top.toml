@@ -196,12 +196,11 @@ build = "python3 tests/faults/negative_slack.py build/orbg_top/9_final_timing.tx
 command = "python3 scripts/check_route.py orbg_top"
 says = "FAIL slack_slow"
 
-# The drop split reads the workload activity that the last sign-off run of each level left, which a
-# build that has not been signed off yet lacks, so its fault runs only in a release.
+# The drop split simulates the workload of each level on its final netlist, and reuses the activity
+# in build/irsplit when the netlists, bench and cell models are those it was simulated on.
 [[fault]]
 name = "missing_strap"
-release = true
 build = "make -f Makefile -f tests/faults/faults.mk LEVEL=orbg_top missing-strap"
 command = "make ir-split"
 says = "sources lie on no strap of VDD"
-needs = ["build/orbg_tile/9_final.odb", "build/orbg_top/9_final.odb", "build/irsplit/orbg_tile_activity.tcl", "build/irsplit/orbg_top_activity.tcl"]
+needs = ["build/orbg_tile/9_final.odb", "build/orbg_top/9_final.odb", "build/orbg_tile/9_final.v", "build/orbg_top/9_final.v", "build/irsplit/orbg_tile_activity.saif", "build/irsplit/orbg_top_activity.saif"]
