@@ -35,7 +35,6 @@ scan-paths: $(BUILD)/orbg_tile/9_final.v $(BUILD)/orbg_top/9_final.v
 
 
 # static drop of each level at the typical corner, and of both together at every tile
-# The activity is the workload's on the final netlist, left by the sign-off run of each level.
 IR_DIR := $(BUILD)/irsplit
 IR_VOLTS := 0.7
 IR_LEFS_tile := $(TECH_LEF) $(SC_LEFS)
@@ -43,23 +42,43 @@ IR_LEFS_top := $(TECH_LEF) $(SC_LEFS) $(SRAM_LEF) $(BUILD)/orbg_tile/orbg_tile.l
 IR_LIBS_tile := $(TYPICAL_LIBS)
 IR_LIBS_top := $(TYPICAL_LIBS) $(SRAM_LIB) $(BUILD)/orbg_tile/orbg_tile_typical.lib
 IR_INPUTS_top := IR_SOURCES=signoff/orbg_top.toml IR_TILE_RESULT=$(IR_DIR)/orbg_tile.txt
+IR_BLOCKS_top := --block orbg_tile=$(BUILD)/orbg_tile/9_final.v --model tb/models/fakeram7_128x64.sv
+# Registers and the cells' sequential tables start at 0, as in the sign-off command's own workload run,
+# so that no net spends the time before its reset in X.
+IR_SIMULATION := -initreg 0 --x-initial 0
 
 .PHONY: ir-split ir-split-tile ir-split-top
 ir-split: ir-split-tile ir-split-top
 ir-split-top: ir-split-tile
 
 # one session a level, the tile first, because the top takes the tile's power and drop
-# The sign-off run's activity is kept beside the results, so that a copy of the build without the
-# sign-off folder still has it.
+# The activity is that of the level's workload run on its final netlist, simulated here rather than
+# taken from a sign-off run, because every sign-off run empties its folder and the copies of the
+# project that its faults check makes hold none of it. The run is redone when any file that it reads
+# changes, and its stamp is kept as the activity's key, which the split checks against those files.
 define ir_split_level
-ir-split-$(1):
+$(IR_DIR)/orbg_$(1)_workload.inputs: FORCE
 	@mkdir -p $(IR_DIR)
-	@if [ -f $(BUILD)/signoff/orbg_$(1)/activity/activity.tcl ]; then \
-	  cmp -s $(BUILD)/signoff/orbg_$(1)/activity/activity.tcl $(IR_DIR)/orbg_$(1)_activity.tcl \
-	  || cp $(BUILD)/signoff/orbg_$(1)/activity/activity.tcl $(IR_DIR)/orbg_$(1)_activity.tcl; \
-	fi
+	@{ FLOW_HOME=$(FLOW_HOME) python3 scripts/ir_workload.py orbg_$(1) $(BUILD)/orbg_$(1)/9_final.v \
+	  $(IR_DIR)/orbg_$(1)_workload $(IR_BLOCKS_$(1)) && $(SIM_TOOL) --version && echo '$(IR_SIMULATION)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(IR_DIR)/orbg_$(1)_activity.saif: $(IR_DIR)/orbg_$(1)_workload.inputs
+	@rm -f $$@ $$@.new $(IR_DIR)/orbg_$(1)_activity.key
+	bench=$$$$(cat $(IR_DIR)/orbg_$(1)_workload/bench.txt); \
+	  $(SIMULATE) gates $$$$bench $(IR_DIR)/orbg_$(1)_workload/run.log $(IR_DIR)/orbg_$(1)_workload/sources.txt \
+	  $(IR_DIR)/orbg_$(1)_workload/libraries.txt 1 $$$$(cat $(IR_DIR)/orbg_$(1)_workload/plusargs.txt) \
+	  $(IR_SIMULATION) --activity $$@.new --activity-scope $$$$bench.dut \
+	  || { tail -n 5 $(IR_DIR)/orbg_$(1)_workload/run.log; exit 1; }
+	@grep -qx 'BENCH PASS' $(IR_DIR)/orbg_$(1)_workload/run.log && ! grep -q 'BENCH FAIL' $(IR_DIR)/orbg_$(1)_workload/run.log \
+	  || { echo "ir-split: the workload run fails on the final netlist of orbg_$(1), see $(IR_DIR)/orbg_$(1)_workload/run.log"; exit 1; }
+	@mv $$@.new $$@
+	@cp $$< $(IR_DIR)/orbg_$(1)_activity.key
+
+ir-split-$(1): $(IR_DIR)/orbg_$(1)_activity.saif
 	IR_LEVEL=orbg_$(1) IR_DIR=$(IR_DIR) IR_VOLTS=$(IR_VOLTS) \
-	  IR_ACTIVITY_FILE=$(IR_DIR)/orbg_$(1)_activity.tcl \
+	  IR_ACTIVITY_FILE=$(IR_DIR)/orbg_$(1)_activity.saif IR_ACTIVITY_KEY=$(IR_DIR)/orbg_$(1)_activity.key \
+	  IR_ACTIVITY_SCOPE=$$$$(cat $(IR_DIR)/orbg_$(1)_workload/bench.txt)/dut IR_NETLIST=$(BUILD)/orbg_$(1)/9_final.v \
 	  IR_LEFS="$(IR_LEFS_$(1))" IR_LIBS="$(IR_LIBS_$(1))" IR_DB=$(BUILD)/orbg_$(1)/9_final.odb \
 	  IR_SDC=constraints/orbg_$(1).sdc IR_LIMITS=signoff/orbg_$(1).limits.toml $(IR_INPUTS_$(1)) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) \
