@@ -1057,10 +1057,13 @@ so that each local tree balances the tiles' own insertion delay against the
 spine registers. The tree builder copies a clock gate where the gate's
 registers lie apart, as the sorter's rank-table gates do, each driving seven
 registers over about 65 um. The SRAM clock pins are taken off before the tree
-and each is hung, through a buffer of its own, on the net of the nearest local
-tree whose arrival at the tree step lies 50 ps before the registers' mean,
-because the placement estimate at that step reads the local trees about 50 ps
-later than extraction after routing. The
+and each is hung, through a buffer of its own, on a net of the path from the
+nearest leaf buffer up to the tap. The buffer is tried on each net of that path
+and in ten cells from BUFx4 to BUFx12f at three thresholds, the arrival at the
+SRAM pin is estimated each time, and the pair nearest the registers' mean
+arrival is kept. A step of the local tree is 20 to 30 ps, and the pin's 25 fF
+makes the buffer's delay depend on its cell, so a fixed buffer on the nearest
+net missed the mean by up to 20 ps. The
 H-tree gives every column the same cells and the same wire lengths, so the
 columns are balanced by construction. ``fabric_clk`` keeps a tree of the tree
 builder's own.
@@ -1121,7 +1124,10 @@ and fast corners and routed again only where cells changed. The tile keeps
 10 ps its ``fabric_clk`` paths read +8.0 ps in flat timing, and 40 ps of
 setup, because with 10 ps the generator's rank registers ended between +23
 and +30 ps after routing.
-The ECO stage fails when any path still misses at either corner.
+The ECO stage repairs setup or hold only where the slack, read after its own
+design repair, misses the margin at some corner, so that a buffer which that
+repair puts on a critical net is repaired in the same stage. It fails when any
+path still misses at either corner.
 
 Tile port budgets
 -----------------

@@ -281,7 +281,9 @@ if {$routes} {
   write_db $out/8_eco.odb
   write_def $out/8_eco.def
 } else {
+  # a copy keeps its source's date, which would leave the stage older than its inputs
   file copy -force $::env(INPUT_DB) $out/8_eco.odb
+  file mtime $out/8_eco.odb [clock seconds]
   write_def $out/8_eco.def
 }
 foreach corner $::env(CORNERS) {
