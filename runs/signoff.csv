@@ -1,28 +1,28 @@
 name,figure,value
-orbg_tile,cell_area_um2,1978.04
+orbg_tile,cell_area_um2,1993.51
 orbg_tile,core_area_um2,3045.7
 orbg_tile,die_area_um2,3288.78
 orbg_tile,excepted_endpoints,0
 orbg_tile,exceptions,2
-orbg_tile,hold_slack_ns,0.012976
+orbg_tile,hold_slack_ns,0.011706
 orbg_tile,period_ns,0.678
-orbg_tile,power_mw,1.31312
-orbg_tile,setup_slack_ns,0.039642
+orbg_tile,power_mw,1.30307
+orbg_tile,setup_slack_ns,0.037022
 orbg_tile,synth_cells,9343
 orbg_tile,timed_endpoints,9644
-orbg_tile,wire_length_um,97038.6
+orbg_tile,wire_length_um,97094.1
 orbg_top,bench_cycles_per_codeword,48
-orbg_top,cell_area_um2,9193.2
+orbg_top,cell_area_um2,9429.6
 orbg_top,core_area_um2,59988.4
 orbg_top,die_area_um2,125344
 orbg_top,excepted_endpoints,1412
 orbg_top,exceptions,18
-orbg_top,hold_slack_ns,0.014644
+orbg_top,hold_slack_ns,0.017229
 orbg_top,max_delays_ns,0.678
 orbg_top,multicycles,5
 orbg_top,period_ns,0.678
-orbg_top,power_mw,71.6272
-orbg_top,setup_slack_ns,0.066052
-orbg_top,synth_cells,37811
-orbg_top,timed_endpoints,49967
-orbg_top,wire_length_um,725155
+orbg_top,power_mw,72.2826
+orbg_top,setup_slack_ns,0.053136
+orbg_top,synth_cells,38269
+orbg_top,timed_endpoints,50115
+orbg_top,wire_length_um,738970
