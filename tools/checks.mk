@@ -16,19 +16,19 @@ tools-installed:
 shift-tile shift-top: shift-%:
 	$(MAKE) LEVEL=orbg_$* shift
 
-reset-xcheck:
-	FLOW_HOME=$(FLOW_HOME) scripts/reset_xcheck.sh
+reset-xcheck: $(if $(filter orbg_top,$(ECO_STAGE)),eco-src)
+	FLOW_HOME=$(FLOW_HOME) DESIGN_JSON=$(DESIGN_JSON_orbg_top) scripts/reset_xcheck.sh
 
 # functional-mode scan paths of the top, flat across the tiles, for the multicycle paths of its SDC
 SCAN_PATHS_DIR := $(BUILD)/scanpaths
 
 .PHONY: scan-paths
-scan-paths: $(BUILD)/orbg_tile/9_final.v $(BUILD)/orbg_top/9_final.v
+scan-paths: $(LAYOUT_DIR_orbg_tile)/9_final.v $(LAYOUT_DIR_orbg_top)/9_final.v
 	@mkdir -p $(SCAN_PATHS_DIR)
 	@rm -f $(SCAN_PATHS_DIR)/scan_paths.txt
 	SCAN_PATHS_DIR=$(SCAN_PATHS_DIR) SCAN_PATHS_LIBS="$(SLOW_LIBS) $(SRAM_LIB)" SCAN_PATHS_SDC=constraints/orbg_top.sdc \
 	  SCAN_PATHS_EMPTY_CELLS="$(FILL_CELLS) $(TAP_CELL)" \
-	  TILE_NETLIST=$(BUILD)/orbg_tile/9_final.v TOP_NETLIST=$(BUILD)/orbg_top/9_final.v \
+	  TILE_NETLIST=$(LAYOUT_DIR_orbg_tile)/9_final.v TOP_NETLIST=$(LAYOUT_DIR_orbg_top)/9_final.v \
 	  $(RUN_PNR) -log $(SCAN_PATHS_DIR)/scan_paths.log scripts/scan_paths.tcl > /dev/null \
 	  || { cat $(SCAN_PATHS_DIR)/scan_paths.txt 2> /dev/null || tail -n 3 $(SCAN_PATHS_DIR)/scan_paths.log; exit 1; }
 	@cat $(SCAN_PATHS_DIR)/scan_paths.txt
@@ -42,7 +42,7 @@ IR_LEFS_top := $(TECH_LEF) $(SC_LEFS) $(SRAM_LEF) $(BUILD)/orbg_tile/orbg_tile.l
 IR_LIBS_tile := $(TYPICAL_LIBS)
 IR_LIBS_top := $(TYPICAL_LIBS) $(SRAM_LIB) $(BUILD)/orbg_tile/orbg_tile_typical.lib
 IR_INPUTS_top := IR_SOURCES=signoff/orbg_top.toml IR_TILE_RESULT=$(IR_DIR)/orbg_tile.txt
-IR_BLOCKS_top := --block orbg_tile=$(BUILD)/orbg_tile/9_final.v --model tb/models/fakeram7_128x64.sv
+IR_BLOCKS_top := --block orbg_tile=$(LAYOUT_DIR_orbg_tile)/9_final.v --model tb/models/fakeram7_128x64.sv
 # Registers and the cells' sequential tables start at 0, as in the sign-off command's own workload run,
 # so that no net spends the time before its reset in X.
 IR_SIMULATION := -initreg 0 --x-initial 0
@@ -59,7 +59,7 @@ ir-split-top: ir-split-tile
 define ir_split_level
 $(IR_DIR)/orbg_$(1)_workload.inputs: FORCE
 	@mkdir -p $(IR_DIR)
-	@{ FLOW_HOME=$(FLOW_HOME) python3 scripts/ir_workload.py orbg_$(1) $(BUILD)/orbg_$(1)/9_final.v \
+	@{ FLOW_HOME=$(FLOW_HOME) python3 scripts/ir_workload.py orbg_$(1) $(LAYOUT_DIR_orbg_$(1))/9_final.v \
 	  $(IR_DIR)/orbg_$(1)_workload $(IR_BLOCKS_$(1)) && $(SIM_TOOL) --version && echo '$(IR_SIMULATION)'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
@@ -78,8 +78,8 @@ $(IR_DIR)/orbg_$(1)_activity.saif: $(IR_DIR)/orbg_$(1)_workload.inputs
 ir-split-$(1): $(IR_DIR)/orbg_$(1)_activity.saif
 	IR_LEVEL=orbg_$(1) IR_DIR=$(IR_DIR) IR_VOLTS=$(IR_VOLTS) \
 	  IR_ACTIVITY_FILE=$(IR_DIR)/orbg_$(1)_activity.saif IR_ACTIVITY_KEY=$(IR_DIR)/orbg_$(1)_activity.key \
-	  IR_ACTIVITY_SCOPE=$$$$(cat $(IR_DIR)/orbg_$(1)_workload/bench.txt)/dut IR_NETLIST=$(BUILD)/orbg_$(1)/9_final.v \
-	  IR_LEFS="$(IR_LEFS_$(1))" IR_LIBS="$(IR_LIBS_$(1))" IR_DB=$(BUILD)/orbg_$(1)/9_final.odb \
+	  IR_ACTIVITY_SCOPE=$$$$(cat $(IR_DIR)/orbg_$(1)_workload/bench.txt)/dut IR_NETLIST=$(LAYOUT_DIR_orbg_$(1))/9_final.v \
+	  IR_LEFS="$(IR_LEFS_$(1))" IR_LIBS="$(IR_LIBS_$(1))" IR_DB=$(LAYOUT_DIR_orbg_$(1))/9_final.odb \
 	  IR_SDC=constraints/orbg_$(1).sdc IR_LIMITS=signoff/orbg_$(1).limits.toml $(IR_INPUTS_$(1)) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(RUN_PNR) -log $(IR_DIR)/orbg_$(1).log scripts/ir_split.tcl > /dev/null \

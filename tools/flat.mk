@@ -13,16 +13,16 @@ FLAT_LEFS_orbg_top := $(TECH_LEF) $(SC_LEFS) $(SRAM_LEF) $(BUILD)/orbg_tile/orbg
 
 # Sign-off's parasitics serve only while its copy of the layout is the same as the build's, else the
 # level is extracted here.
-flat_spef = $(if $(shell cmp -s $(BUILD)/signoff/$(1)/layout/final.def $(BUILD)/$(1)/9_final.def \
-  && test -f $(BUILD)/signoff/$(1)/parasitics/$(2).spef && echo same),\
-  $(BUILD)/signoff/$(1)/parasitics/$(2).spef,$(FLAT_DIR)/$(1)_$(2).spef)
+flat_spef = $(if $(shell cmp -s $(BUILD)/signoff/$(SIGNOFF_NAME_$(1))/layout/final.def $(LAYOUT_DIR_$(1))/9_final.def \
+  && test -f $(BUILD)/signoff/$(SIGNOFF_NAME_$(1))/parasitics/$(2).spef && echo same),\
+  $(BUILD)/signoff/$(SIGNOFF_NAME_$(1))/parasitics/$(2).spef,$(FLAT_DIR)/$(1)_$(2).spef)
 
-$(FLAT_DIR)/orbg_tile_%.spef: $(BUILD)/orbg_tile/9_final.def scripts/flat_timing.tcl
+$(FLAT_DIR)/orbg_tile_%.spef: $(LAYOUT_DIR_orbg_tile)/9_final.def scripts/flat_timing.tcl
 	@mkdir -p $(FLAT_DIR)
 	EXTRACT_DEF=$< EXTRACT_SPEF=$@ EXTRACT_LEFS="$(FLAT_LEFS_orbg_tile)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(RUN_PNR) -log $(FLAT_DIR)/extract_orbg_tile_$*.log scripts/flat_timing.tcl > /dev/null
 
-$(FLAT_DIR)/orbg_top_%.spef: $(BUILD)/orbg_top/9_final.def scripts/flat_timing.tcl
+$(FLAT_DIR)/orbg_top_%.spef: $(LAYOUT_DIR_orbg_top)/9_final.def scripts/flat_timing.tcl
 	@mkdir -p $(FLAT_DIR)
 	EXTRACT_DEF=$< EXTRACT_SPEF=$@ EXTRACT_LEFS="$(FLAT_LEFS_orbg_top)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(RUN_PNR) -log $(FLAT_DIR)/extract_orbg_top_$*.log scripts/flat_timing.tcl > /dev/null
@@ -36,7 +36,7 @@ flat-$(1): $(call flat_spef,orbg_tile,$(FLAT_SPEF_$(1))) $(call flat_spef,orbg_t
 	@mkdir -p $(FLAT_DIR)
 	FLAT_CORNER=$(1) FLAT_DIR=$(FLAT_DIR) FLAT_LIBS="$(FLAT_LIBS_$(1))" FLAT_SDC=$(FLAT_SDC) \
 	  FLAT_EMPTY_CELLS="$(FILL_CELLS) $(TAP_CELL)" \
-	  TILE_NETLIST=$(BUILD)/orbg_tile/9_final.v TOP_NETLIST=$(BUILD)/orbg_top/9_final.v \
+	  TILE_NETLIST=$(LAYOUT_DIR_orbg_tile)/9_final.v TOP_NETLIST=$(LAYOUT_DIR_orbg_top)/9_final.v \
 	  TILE_SPEF=$$(word 1,$$^) TOP_SPEF=$$(word 2,$$^) \
 	  $(RUN_PNR) -log $(FLAT_DIR)/flat_$(1).log scripts/flat_timing.tcl > /dev/null \
 	  || { grep '^flat:' $(FLAT_DIR)/flat_$(1).log; exit 1; }
@@ -68,8 +68,8 @@ clocks-$(1)-$(2): $(call flat_spef,orbg_tile,$(FLAT_SPEF_$(2))) $(if $(filter to
 	CLOCKS_LEVEL=$(1) CLOCKS_CORNER=$(2) CLOCKS_DIR=$(CLOCKS_DIR) CLOCKS_LIBS="$(FLAT_LIBS_$(2))" \
 	  CLOCKS_SDC=$(CLOCKS_SDC_$(1)) CLOCKS_EMPTY_CELLS="$(FILL_CELLS) $(TAP_CELL)" \
 	  $(CLOCKS_LIMITS) CLOCKS_MAX_INSERTION=$(CLOCKS_MAX_INSERTION_$(2)) \
-	  TILE_NETLIST=$(BUILD)/orbg_tile/9_final.v TILE_SPEF=$$(word 1,$$^) \
-	  $(if $(filter top,$(1)),TOP_NETLIST=$(BUILD)/orbg_top/9_final.v TOP_SPEF=$$(word 2,$$^)) \
+	  TILE_NETLIST=$(LAYOUT_DIR_orbg_tile)/9_final.v TILE_SPEF=$$(word 1,$$^) \
+	  $(if $(filter top,$(1)),TOP_NETLIST=$(LAYOUT_DIR_orbg_top)/9_final.v TOP_SPEF=$$(word 2,$$^)) \
 	  $(RUN_PNR) -log $(CLOCKS_DIR)/$(1)_$(2).log scripts/clock_tree.tcl > /dev/null \
 	  || { cat $(CLOCKS_DIR)/$(1)_$(2).txt 2> /dev/null || grep '^clocks:' $(CLOCKS_DIR)/$(1)_$(2).log; exit 1; }
 	@cat $(CLOCKS_DIR)/$(1)_$(2).txt
