@@ -5,6 +5,16 @@ BUILD := build
 include tools/tools.mk
 include flow/platform.mk
 
+# the layout of each level that the project's checks read, and the sign-off run of each
+# ECO_STAGE names the levels whose metal-only change is made, and then stands for them: release 1.2.1
+# is release 1.2 with the cap change in the top's metal.
+ECO_STAGE ?= orbg_top
+LAYOUT_DIR_orbg_tile = $(BUILD)/$(if $(filter orbg_tile,$(ECO_STAGE)),eco/)orbg_tile
+LAYOUT_DIR_orbg_top = $(BUILD)/$(if $(filter orbg_top,$(ECO_STAGE)),eco/)orbg_top
+SIGNOFF_NAME_orbg_tile = orbg_tile$(if $(filter orbg_tile,$(ECO_STAGE)),_eco)
+SIGNOFF_NAME_orbg_top = orbg_top$(if $(filter orbg_top,$(ECO_STAGE)),_eco)
+DESIGN_JSON_orbg_top = $(if $(filter orbg_top,$(ECO_STAGE)),$(BUILD)/eco/src/designs/orbg_top.json,designs/orbg_top.json)
+
 .PHONY: all tile top FORCE
 FORCE:
 
@@ -15,8 +25,11 @@ all: top
 tile:
 	$(MAKE) LEVEL=orbg_tile gds views
 
-top: tile
-	$(MAKE) LEVEL=orbg_top gds views
+# The top of a release with a metal-only change is its base, built as it was released, and then the
+# change on it.
+top: tile $(if $(filter orbg_top,$(ECO_STAGE)),eco-src)
+	$(MAKE) LEVEL=orbg_top ECO_STAGE= gds views
+	$(if $(filter orbg_top,$(ECO_STAGE)),$(MAKE) LEVEL=orbg_top synth gds views)
 
 # every level to GDS, then the sign-off command on each, the tile first, and the project's own checks
 # Every step runs even after a failure, so that one run lists every miss, and the target fails at the end.
@@ -27,12 +40,14 @@ SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
 signoff: top
 	@mkdir -p $(BUILD)
 	@rm -f $(SIGNOFF_FAILED)
-	mkdir -p $(BUILD)/signoff && { signoff run signoff/orbg_tile.toml -j 4 2>&1 || echo "sign-off run of orbg_tile" >> $(SIGNOFF_FAILED); } | tee $(BUILD)/signoff/orbg_tile.out
-	mkdir -p $(BUILD)/signoff && { signoff run signoff/orbg_top.toml -j 4 2>&1 || echo "sign-off run of orbg_top" >> $(SIGNOFF_FAILED); } | tee $(BUILD)/signoff/orbg_top.out
+	mkdir -p $(BUILD)/signoff && { signoff run signoff/$(SIGNOFF_NAME_orbg_tile).toml -j 4 2>&1 \
+	  || echo "sign-off run of $(SIGNOFF_NAME_orbg_tile)" >> $(SIGNOFF_FAILED); } | tee $(BUILD)/signoff/$(SIGNOFF_NAME_orbg_tile).out
+	mkdir -p $(BUILD)/signoff && { signoff run signoff/$(SIGNOFF_NAME_orbg_top).toml -j 4 2>&1 \
+	  || echo "sign-off run of $(SIGNOFF_NAME_orbg_top)" >> $(SIGNOFF_FAILED); } | tee $(BUILD)/signoff/$(SIGNOFF_NAME_orbg_top).out
 	$(MAKE) -k check-tile check-top paths-tile paths-top shift-tile shift-top reset-xcheck flat clocks ir-split \
 	  scan-paths handoff || echo "project checks" >> $(SIGNOFF_FAILED)
-	python3 scripts/check_route.py orbg_tile || echo "route check of orbg_tile" >> $(SIGNOFF_FAILED)
-	python3 scripts/check_route.py orbg_top || echo "route check of orbg_top" >> $(SIGNOFF_FAILED)
+	python3 scripts/check_route.py orbg_tile $(LAYOUT_DIR_orbg_tile) || echo "route check of orbg_tile" >> $(SIGNOFF_FAILED)
+	python3 scripts/check_route.py orbg_top $(LAYOUT_DIR_orbg_top) || echo "route check of orbg_top" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed:"; sed 's/^/  /' $(SIGNOFF_FAILED); exit 1; fi
 
 # hand-off package: the views of both levels, the tile first, then the model and the sign-off record
@@ -52,12 +67,15 @@ handoff:
 	$(MAKE) handoff-model handoff-record
 
 # The command of RUN.txt is run as written, from the package folder, and its output is quoted there.
-handoff-model:
+# With the top's metal-only change the model is the patched copy's.
+MODEL_ROOT = $(if $(filter orbg_top,$(ECO_STAGE)),$(BUILD)/eco/src,.)
+
+handoff-model: $(if $(filter orbg_top,$(ECO_STAGE)),eco-src)
 	rm -rf $(HANDOFF_ROOT)/model
 	mkdir -p $(HANDOFF_ROOT)/model $(HANDOFF_ROOT)/work
-	cp model/orbg_model.py scripts/model_case.py tests/cases/$(MODEL_CASE).in.hex tests/cases/$(MODEL_CASE).out.hex \
-	  $(HANDOFF_ROOT)/model
-	cp tests/cases/README.rst $(HANDOFF_ROOT)/model/cases.rst
+	cp $(MODEL_ROOT)/model/orbg_model.py scripts/model_case.py $(MODEL_ROOT)/tests/cases/$(MODEL_CASE).in.hex \
+	  $(MODEL_ROOT)/tests/cases/$(MODEL_CASE).out.hex $(HANDOFF_ROOT)/model
+	cp $(MODEL_ROOT)/tests/cases/README.rst $(HANDOFF_ROOT)/model/cases.rst
 	cd $(HANDOFF_ROOT)/model && $(MODEL_COMMAND) > ../work/model.out 2>&1 || { cat ../work/model.out; exit 1; }
 	@cat $(HANDOFF_ROOT)/work/model.out
 	@{ echo "Reference model"; \
@@ -80,10 +98,9 @@ handoff-model:
 
 handoff-record:
 	rm -rf $(HANDOFF_ROOT)/signoff
-	for level in $(HANDOFF_LEVELS); do \
-	  $(PYTHON_EXE) scripts/handoff.py record $(HANDOFF_ROOT) $$level $(BUILD)/signoff/$$level/report.json \
-	    $(BUILD)/signoff/$$level.out || { rm -rf $(HANDOFF_ROOT)/signoff; exit 1; }; \
-	done
+	$(foreach level,$(HANDOFF_LEVELS),$(PYTHON_EXE) scripts/handoff.py record $(HANDOFF_ROOT) $(level) \
+	  $(BUILD)/signoff/$(SIGNOFF_NAME_$(level))/report.json $(BUILD)/signoff/$(SIGNOFF_NAME_$(level)).out \
+	  --name $(SIGNOFF_NAME_$(level)) --layout $(LAYOUT_DIR_$(level)) || { rm -rf $(HANDOFF_ROOT)/signoff; exit 1; };)
 	$(PYTHON_EXE) scripts/handoff.py manifest $(HANDOFF_ROOT)/signoff $(RECORD_FILES)
 
 # every folder of a package against its MANIFEST, and the record against the packaged layouts
@@ -92,19 +109,20 @@ handoff-check:
 	$(MAKE) LEVEL=orbg_top handoff-check
 	$(PYTHON_EXE) scripts/handoff.py check $(HANDOFF_ROOT)/model $(MODEL_FILES)
 	$(PYTHON_EXE) scripts/handoff.py check $(HANDOFF_ROOT)/signoff $(RECORD_FILES)
-	for level in $(HANDOFF_LEVELS); do $(PYTHON_EXE) scripts/handoff.py verify $(HANDOFF_ROOT) $$level || exit 1; done
+	$(foreach level,$(HANDOFF_LEVELS),$(PYTHON_EXE) scripts/handoff.py verify $(HANDOFF_ROOT) $(level) \
+	  --name $(SIGNOFF_NAME_$(level)) --layout $(LAYOUT_DIR_$(level)) || exit 1;)
 
 # the top placed at the release density and at a second one, which routes without overflow too, each in
 # a build folder of its own so that both are extracted alike, and the largest core_clk insertion of both
-# layouts, which the designed trunk must hold within 10 ps
+# layouts, which the designed trunk must hold within 10 ps (the base: a metal-only change keeps the tree)
 STABILITY_DENSITIES := 0.50 0.55
 
 .PHONY: clocks-stability
 clocks-stability: top
 	for density in $(STABILITY_DENSITIES); do \
 	  mkdir -p $(BUILD)/density_$$density && ln -sfn $(abspath $(BUILD))/orbg_tile $(BUILD)/density_$$density/orbg_tile && \
-	  $(MAKE) BUILD=$(BUILD)/density_$$density LEVEL=orbg_top final PLACE_DENSITY=$$density && \
-	  $(MAKE) BUILD=$(BUILD)/density_$$density clocks-top-slow || exit 1; \
+	  $(MAKE) BUILD=$(BUILD)/density_$$density ECO_STAGE= LEVEL=orbg_top final PLACE_DENSITY=$$density && \
+	  $(MAKE) BUILD=$(BUILD)/density_$$density ECO_STAGE= clocks-top-slow || exit 1; \
 	done
 	python3 scripts/compare_insertion.py $(foreach density,$(STABILITY_DENSITIES),$(BUILD)/density_$(density)/clocks/top_slow.txt) 10
 
@@ -115,8 +133,22 @@ $(foreach target,$(LEVEL_TARGETS),$(eval $(target)-%: ; $$(MAKE) LEVEL=orbg_$$* 
 else
 
 include flow/$(LEVEL).mk
-DIR := $(BUILD)/$(LEVEL)
+# With the level named in ECO_STAGE, its last stages are the metal-only change on its routed base, in a
+# folder of their own, and the views, GDS and hand-off are made from the patched layout.
+BASE_DIR := $(BUILD)/$(LEVEL)
+ECO_LEVEL := $(filter $(LEVEL),$(ECO_STAGE))
+ifeq ($(ECO_LEVEL),)
+DIR := $(BASE_DIR)
+else
+DIR := $(BUILD)/eco/$(LEVEL)
+endif
+# The level of a metal-only change is described by the patched copy (make eco-src), whose RTL its new
+# synthesis and its equivalence read.
+ifeq ($(ECO_LEVEL),)
 DESIGN_JSON := designs/$(LEVEL).json
+else
+DESIGN_JSON := $(BUILD)/eco/src/designs/$(LEVEL).json
+endif
 ifeq ($(wildcard $(DESIGN_JSON)),)
 $(error $(DESIGN_JSON) is missing)
 endif
@@ -236,11 +268,15 @@ $(DIR)/8_eco.odb: $(DIR)/8_eco.inputs
 	  || { grep '^eco:' $(DIR)/8_eco.log || tail -n 5 $(DIR)/8_eco.log; rm -f $@; exit 1; }
 	@grep '^eco:' $(DIR)/8_eco.log
 
+ifeq ($(ECO_LEVEL),)
 $(DIR)/9_final.inputs: $(DIR)/8_eco.odb FORCE
 	$(call stamp,$< flow/final.tcl flow/spare_check.tcl $(CORNER_INPUTS),$(CORNER_SETTINGS) FILL_CELLS)
 
 $(DIR)/9_final.odb: $(DIR)/9_final.inputs
 	INPUT_DB=$(DIR)/8_eco.odb $(RUN_PNR_ROUTE) -log $(DIR)/9_final.log flow/final.tcl > /dev/null
+else
+$(DIR)/9_final.odb: $(DIR)/eco.done
+endif
 
 # layout merged with the cells' own GDS
 # KLayout looks for a relative LEF path beside the DEF, so every LEF is given with its full path.
@@ -278,7 +314,7 @@ HANDOFF_ROOT ?= $(BUILD)/handoff
 HANDOFF_DIR := $(HANDOFF_ROOT)/$(LEVEL)
 HANDOFF_WORK := $(HANDOFF_ROOT)/work/$(LEVEL)
 HANDOFF_VIEWS := $(DIR)/$(LEVEL).lef $(foreach corner,slow typical fast,$(DIR)/$(LEVEL)_$(corner).lib)
-HANDOFF_CONFIG := signoff/$(LEVEL).toml
+HANDOFF_CONFIG := signoff/$(SIGNOFF_NAME_$(LEVEL)).toml
 HANDOFF_BUMPS := $(if $(filter orbg_top,$(LEVEL)),$(LEVEL)_bumps.csv)
 HANDOFF_FILES := $(LEVEL).odb $(LEVEL).def $(LEVEL).gds $(notdir $(HANDOFF_VIEWS)) $(LEVEL).v \
   $(LEVEL)_slow.spef $(LEVEL)_fast.spef $(LEVEL)_func.sdc $(LEVEL)_shift.sdc $(LEVEL)_pins.csv $(HANDOFF_BUMPS) \
@@ -328,7 +364,8 @@ $(BUILD)/$(LEVEL).png: $(DIR)/9_final.odb flow/image.tcl
 	  openroad -no_splash -exit flow/image.tcl > $(DIR)/image.log 2>&1 || { tail $(DIR)/image.log; exit 1; }
 
 # floorplan and scan targets, and the named paths, on the placed design
-CHECK_DB ?= $(DIR)/5_place.odb
+# A metal-only change moves no cell, so the placed base serves its checks too.
+CHECK_DB ?= $(BASE_DIR)/5_place.odb
 
 check: $(CHECK_DB)
 	INPUT_DB=$(CHECK_DB) $(RUN_PNR) -log $(DIR)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null || { grep -E '^(PASS|FAIL)' $(DIR)/check_floorplan.log; exit 1; }
@@ -340,28 +377,68 @@ paths: $(CHECK_DB)
 
 # trial of the metal-only change on the routed layout's spares, with placement parasitics
 ECO_MAP_SETTINGS = ECO_CAP_FIELD='$(ECO_CAP_FIELD)' ECO_CAP_REGISTER='$(ECO_CAP_REGISTER)' ECO_CAP_LSB=$(ECO_CAP_LSB) ECO_CAP_WIDTH=$(ECO_CAP_WIDTH) \
-  ECO_CAP_LIMIT=$(ECO_CAP_LIMIT) ECO_REACH=$(ECO_REACH) ECO_USED='$(ECO_USED)' ECO_SPARES=$(DIR)/9_final_spares.csv
-ECO_TRIAL_DIR ?= $(DIR)/eco_trial
+  ECO_CAP_LIMIT=$(ECO_CAP_LIMIT) ECO_REACH=$(ECO_REACH) ECO_USED='$(ECO_USED)' ECO_SPARES=$(BASE_DIR)/9_final_spares.csv
+ECO_TRIAL_DIR ?= $(BASE_DIR)/eco_trial
 # spares that an earlier change has taken, by pattern, as the file in the build folder lists them
-ECO_USED ?= $(shell cat $(DIR)/spares_used.txt 2> /dev/null)
+ECO_USED ?= $(shell cat $(BASE_DIR)/spares_used.txt 2> /dev/null)
 
 # It runs on the routed layout as it stands, without remaking it, so that a fault's copy of the build
 # needs only the files that it reads.
 .PHONY: eco-trial
 eco-trial:
-	@test -f $(DIR)/9_final.odb -a -f $(DIR)/9_final_spares.csv || { echo "eco-trial: $(LEVEL) is not routed"; exit 1; }
+	@test -f $(BASE_DIR)/9_final.odb -a -f $(BASE_DIR)/9_final_spares.csv || { echo "eco-trial: $(LEVEL) is not routed"; exit 1; }
 	@mkdir -p $(ECO_TRIAL_DIR)
-	INPUT_DB=$(DIR)/9_final.odb ECO_MODE=trial ECO_DIR=$(ECO_TRIAL_DIR) $(ECO_MAP_SETTINGS) \
+	INPUT_DB=$(BASE_DIR)/9_final.odb ECO_MODE=trial ECO_DIR=$(ECO_TRIAL_DIR) $(ECO_MAP_SETTINGS) \
 	  $(RUN_PNR_ROUTE) -log $(ECO_TRIAL_DIR)/eco_map.log flow/metal_eco.tcl > /dev/null \
 	  || { grep '^eco_map: FAIL' $(ECO_TRIAL_DIR)/eco_map.log || tail -n 5 $(ECO_TRIAL_DIR)/eco_map.log; exit 1; }
 	@cat $(ECO_TRIAL_DIR)/eco_map.txt
 
+# metal-only change of release 1.2.1 on the rebuilt base
+# The base's GDS must equal the signed-off release 1.2 before the patch runs. The map changes only
+# connectivity. The changed nets are routed on M2 to M4 in a session of their own, with every other
+# wire held and the changed nets' upper shapes kept, and their wiring is spliced into the patched DEF.
+ECO_BASE_SUMS := eco/base.sha256
+ECO_ROUTE_LAYER := M4
+
+.PHONY: eco-base
+eco-base:
+	cd $(BUILD) && sha256sum --check --strict $(abspath $(ECO_BASE_SUMS))
+
+ifneq ($(ECO_LEVEL),)
+$(DIR)/eco.inputs: $(BASE_DIR)/9_final.odb FORCE
+	$(call stamp,$< $(BASE_DIR)/9_final_spares.csv $(ECO_BASE_SUMS) flow/metal_eco.tcl flow/eco_route.tcl \
+	  scripts/splice_def.py flow/eco_final.tcl flow/eco_check.tcl flow/eco_timing.tcl $(CORNER_INPUTS),$(CORNER_SETTINGS) \
+	  ECO_CAP_FIELD ECO_CAP_REGISTER ECO_CAP_LSB ECO_CAP_WIDTH ECO_CAP_LIMIT ECO_REACH ECO_USED ECO_ROUTE_LAYER)
+
+$(DIR)/eco.done: $(DIR)/eco.inputs
+	rm -f $@ $(DIR)/9_final.odb $(DIR)/9_final.def $(DIR)/9_final.v
+	$(MAKE) LEVEL=$(LEVEL) eco-base
+	INPUT_DB=$(BASE_DIR)/9_final.odb ECO_MODE=patch ECO_DIR=$(DIR) $(ECO_MAP_SETTINGS) \
+	  $(RUN_PNR_ROUTE) -log $(DIR)/eco_map.log flow/metal_eco.tcl > /dev/null \
+	  || { grep '^eco_map: FAIL' $(DIR)/eco_map.log || tail -n 5 $(DIR)/eco_map.log; exit 1; }
+	@cat $(DIR)/eco_map.txt
+	ECO_DEF=$(DIR)/patched.def ECO_NETS=$(DIR)/changed_nets.txt ECO_OUT=$(DIR)/routed.def ECO_MAX_LAYER=$(ECO_ROUTE_LAYER) \
+	  $(RUN_PNR_ROUTE) -log $(DIR)/eco_route.log flow/eco_route.tcl > /dev/null \
+	  || { grep '^eco_route:' $(DIR)/eco_route.log || tail -n 5 $(DIR)/eco_route.log; exit 1; }
+	@grep '^eco_route:' $(DIR)/eco_route.log | tail -n 4
+	python3 scripts/splice_def.py $(DIR)/patched.def $(DIR)/routed.def $(DIR)/changed_nets.txt $(DIR)/9_final.def \
+	  > $(DIR)/splice.log 2>&1 || { cat $(DIR)/splice.log; rm -f $(DIR)/9_final.def; exit 1; }
+	@cat $(DIR)/splice.log
+	cp $(BASE_DIR)/9_final_spares.csv $(DIR)/9_final_spares.csv
+	ECO_DIR=$(DIR) $(RUN_PNR) -log $(DIR)/eco_final.log flow/eco_final.tcl > /dev/null
+	INPUT_DB=$(DIR)/9_final.odb ECO_DIR=$(DIR) STAGE_DIR=$(DIR) $(RUN_PNR_ROUTE) -log $(DIR)/eco_check.log \
+	  flow/eco_check.tcl > /dev/null || { grep 'FAIL' $(DIR)/eco_check.log; rm -f $(DIR)/9_final.odb; exit 1; }
+	@cat $(DIR)/eco_timing.txt
+	touch $@
+endif
+
 # constraints and taps of the placed design, before routing
-early: $(DIR)/5_place.odb
-	signoff run signoff/$(LEVEL).toml --early $(DIR)/5_place.def
+early: $(BASE_DIR)/5_place.odb
+	signoff run signoff/$(LEVEL).toml --early $(BASE_DIR)/5_place.def
 
 endif
 
 include tools/equiv.mk
 include tools/checks.mk
 include tools/flat.mk
+include eco/eco.mk

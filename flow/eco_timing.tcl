@@ -35,6 +35,32 @@ foreach corner $::env(CORNERS) {
   }
 }
 
+# the worst path through each changed net, which takes in the nets that gained a load
+foreach corner $::env(CORNERS) {
+  foreach {check side} {setup max hold min} {
+    foreach name $nets {
+      set net [get_nets -quiet $name]
+      if {![llength $net]} {
+        puts $timing "$corner $check $name: FAIL no such net"
+        incr misses
+        continue
+      }
+      set paths [find_timing_paths -through $net -path_delay $side -corner $corner -group_path_count 1]
+      if {![llength $paths]} {
+        puts $timing [format "%-5s %-5s net %-22s no timed path (a tie or an open output)" $corner $check $name]
+        continue
+      }
+      set path [lindex $paths 0]
+      set slack [get_property $path slack]
+      if {$slack < 0} {
+        incr misses
+      }
+      puts $timing [format "%-5s %-5s net %-22s slack %7.1f ps  %s -> %s" $corner $check $name $slack \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+}
+
 # slew at every pin of the changed nets, the larger of rise and fall at the corner's late analysis
 foreach corner $::env(CORNERS) {
   set worst ""

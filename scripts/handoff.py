@@ -77,12 +77,17 @@ def check_manifest(arguments):
 
 # sign-off record
 
-def packaged(root, path):
+def packaged(root, path, layout=None):
     # The sign-off configuration names the build's files, and the package holds them under the level's name.
     parts = Path(path).parts
-    if len(parts) != 3 or parts[0] != "build" or parts[1] not in LEVELS:
+    if layout is not None and Path(path).parent == Path(layout[1]):
+        level, name = layout[0], parts[-1]
+    elif len(parts) == 3 and parts[0] == "build" and parts[1] in LEVELS and layout is None:
+        level, name = parts[1], parts[2]
+    elif len(parts) == 3 and parts[0] == "build" and parts[1] in LEVELS and parts[1] != layout[0]:
+        level, name = parts[1], parts[2]
+    else:
         return None
-    level, name = parts[1], parts[2]
     renames = {"final.gds": level + ".gds", "final.def": level + ".def"}
     if name in renames:
         return root / level / renames[name]
@@ -121,9 +126,11 @@ def verify_record(arguments):
         raise Failure("; ".join(problems))
     report = json.loads((record / ("%s_report.json" % level)).read_text())
     line = (record / ("%s_verdict.txt" % level)).read_text().strip()
+    name = arguments.name or level
+    layout = arguments.layout or "build/%s" % level
 
     # verdict
-    if report.get("name") != level or report.get("top") != level:
+    if report.get("name") != name or report.get("top") != level:
         problems.append("the report is of %s (top %s)" % (report.get("name"), report.get("top")))
     if report.get("verdict") != "PASS":
         problems.append("the report's verdict is %s" % report.get("verdict"))
@@ -141,25 +148,25 @@ def verify_record(arguments):
     if not match:
         problems.append("the last line of the run is not a verdict: %r" % line)
     else:
-        verdict, name, count, rest = match.groups()
+        verdict, named_config, count, rest = match.groups()
         named = sorted(item.strip() for item in rest.split(",")) if rest else []
         if verdict != "PASS":
             problems.append("the run ended SIGNOFF %s" % verdict)
-        if name != level:
-            problems.append("the verdict line is of %s" % name)
+        if named_config != name:
+            problems.append("the verdict line is of %s" % named_config)
         if int(count) != len(passed) or named != absent:
             problems.append("the verdict line (%s passed, N/A %s) is not of this report (%d passed, N/A %s)"
                             % (count, ", ".join(named), len(passed), ", ".join(absent)))
 
     # inputs
     inputs = report.get("inputs") or {}
-    layouts = ["build/%s/final.gds" % level, "build/%s/final.def" % level]
+    layouts = ["%s/final.gds" % layout, "%s/final.def" % layout]
     for path in layouts:
         if path not in inputs:
             problems.append("the report lists no hash of %s" % path)
     against = {"package": 0, "build or checkout": 0}
     for path, recorded in sorted(inputs.items()):
-        local = packaged(root, path)
+        local = packaged(root, path, (level, layout))
         where = "package"
         if local is None:
             local = Path(path)
@@ -266,10 +273,14 @@ def main():
     command.add_argument("level", choices=LEVELS)
     command.add_argument("report")
     command.add_argument("output")
+    command.add_argument("--name", help="the sign-off configuration's name, the level's unless given")
+    command.add_argument("--layout", help="the folder of the level's layout, build/LEVEL unless given")
     command.set_defaults(run=copy_record)
     command = commands.add_parser("verify")
     command.add_argument("root")
     command.add_argument("level", choices=LEVELS)
+    command.add_argument("--name", help="the sign-off configuration's name, the level's unless given")
+    command.add_argument("--layout", help="the folder of the level's layout, build/LEVEL unless given")
     command.set_defaults(run=verify_record)
     command = commands.add_parser("bumps")
     command.add_argument("config")

@@ -9,8 +9,8 @@ fi
 out=${XCHECK_DIR:-build/xcheck}
 mkdir -p "$out"
 
-# sources of the top, the SRAM model and the kit's clock gate
-python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' designs/orbg_top.json > "$out/sources.txt"
+# sources of the top (DESIGN_JSON names another description), the SRAM model and the kit's clock gate
+python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "${DESIGN_JSON:-designs/orbg_top.json}" > "$out/sources.txt"
 printf '%s\n' tb/models/fakeram7_128x64.sv scripts/reset_xcheck.sv >> "$out/sources.txt"
 echo "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$out/libraries.txt"
 
