@@ -9,7 +9,9 @@ The change of the pattern generator from steppers and a run queue to a table of
 the whole query order was reviewed in the same way, from the requirements and
 the specification alone, and gave findings G1 to G4, all minor.
 The closure review of the signed-off layouts of run 006 gave findings S1 to S8,
-and the review of release 1.0 gave findings R1 to R4.
+the review of release 1.0 gave findings R1 to R4, and the review of release 1.1
+gave findings R5 to R8. The plan of the metal-only change of release 1.2.1 was
+reviewed in the same way and gave findings E1 to E5.
 The rules that came out of each fix are stated in the specification and the
 interface specification. Testbench runs are named as ``test=NAME`` runs of the
 top-level testbench (tb/README.rst).
@@ -312,3 +314,89 @@ top-level testbench (tb/README.rst).
        paths have about 200 ps of setup slack, and a late SRAM clock needs
        delay cells for hold. Each is hung on the local tree by arrival.
      - ``make clocks`` (SRAM clock pins), run 009
+   * - R5
+     - The drop split took its workload activity from a copy of the last
+       sign-off run's, because every sign-off run empties its folder. The
+       top's first ``--release`` run of release 1.1 failed its faults check
+       on release 1.0's copy, and the release needed a manual ``make
+       ir-split`` between the record and the release run (run 009).
+     - moderate
+     - The split simulates each level's workload on its final netlist itself,
+       keeps the hashes of every file that the run read as the activity's key,
+       and refuses an activity whose key does not match. The top's
+       ``missing_strap`` fault runs in every whole run.
+     - ``make ir-split``, the faults check's ``missing_strap``, run 010
+   * - R6
+     - ``make signoff`` at the release commits of 1.0 and 1.1 skipped
+       ``paths-tile`` and ``paths-top``, because both shorthands shared one
+       pattern rule (commit c39f6bf fixed the rule).
+     - minor
+     - One rule a shorthand. The clean-checkout run of ``make signoff`` shows
+       both reports run and pass.
+     - ``make signoff`` on a clean checkout, run 010
+   * - R7
+     - ``fabric_clk``'s largest insertion delay rose from 233.5 to 279.2 ps
+       between runs 007 and 009, with the cause not studied.
+     - minor
+     - The tree builder copies the clock gates of every clock or of none, and
+       copied the ingress FIFO's eight gates, which it hung 175 to 210 ps down
+       the tree and balanced the rest to them. Holding those gates at ICGx4
+       took release 1.1's layout to 216.2 ps, but release 1.2's layout to
+       263.5 ps, where the copies give 220.6 ps, so the copies stay. The
+       figure follows the placement of the FIFO's gates, far inside the 400 ps
+       limit.
+     - ``make clocks``, run 010
+   * - R8
+     - CI has not been timed since release 1.0 (1,851 s).
+     - minor
+     - Timed on release 1.2, with the time of each lane.
+     - ``bash .ci/run`` on a clean clone, run 010
+   * - E1
+     - Routing the patch with the flow's ECO stage lets the router move
+       neighbours and the clock trunk, and destroying a changed net's wire
+       takes its upper segments with it, so wires on M5 to M7 change and the
+       masks of the upper layers are no longer those of the base.
+     - major
+     - The changed nets are routed on M2 to M4 in a session of their own, from
+       the DEF, with every other net held as special wiring and the changed
+       nets' shapes above M4 kept, and their wiring is spliced into the
+       patched DEF (``flow/eco_route.tcl``, ``scripts/splice_def.py``).
+     - the sign-off command's ``frozen`` check with M5 to M9 and V4 to V9,
+       run 011
+   * - E2
+     - A change made in ``rtl/`` rebuilds a base that already holds it, so
+       nothing is made in metal and the release is no longer the signed-off
+       base.
+     - major
+     - The RTL, model and tests stay frozen, the change is a set of patches in
+       ``eco/`` that make applies to a copy, and make checks the rebuilt
+       base's GDS against release 1.2's checksums before the patch runs. The
+       ECO has a sign-off configuration of its own.
+     - ``eco/base.sha256``, ``signoff/orbg_top_eco.toml``, run 011
+   * - E3
+     - A structural comparison of the new synthesis with the routed base marks
+       whole cones as changed, far more logic than the spares hold, and a patch
+       mapped onto far spares misses slew and setup.
+     - moderate
+     - The patch is written against the base's nets found by query and maps
+       onto the nearest free spares within 30 um. A trial on release 1.2's
+       spares times it before release, and the ECO reports the slack and slew
+       of the changed paths after routing.
+     - ``make eco-trial`` (run 010), the ECO's timing report (run 011)
+   * - E4
+     - A dont_touch spare flip-flop stops the tree builder, and a patch that
+       clocks a spare flip-flop changes the clock tree.
+     - moderate
+     - The spare flip-flops are left free of dont_touch, with their clock
+       tied, and the final stage checks every spare after the tree and the
+       repairs. The specification says that a patch clocking one lists it
+       under the ``frozen`` check's ``except`` with its reason.
+     - the spare check of the final stage, runs 010 and 011
+   * - E5
+     - A fixed band around run 009's setup slack would force margins that no
+       limit asks for.
+     - minor
+     - Each level's figures are compared with run 009 in the run record, and
+       each change is given with its cause, against the limits and the flow's
+       margins only.
+     - runs 010 and 011

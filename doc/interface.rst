@@ -171,7 +171,8 @@ and header bits not listed below are ignored.
    * - 0, control
      - 1
      - active code in bits 9:8, cap in bits 27:16
-     - the active code and the cap change at the end of the packet
+     - the active code and the cap change at the end of the packet, and a
+       cap above 3,072 sets the cap to 3,072
    * - 1, code columns
      - 33
      - code c in bits 9:8, n in bits 23:16
@@ -194,7 +195,7 @@ parity check r. Checks that the code does not use must be given as 0.
      - Outcome
    * - control packet with more than one beat
      - nothing changes, beats dropped up to ``s_axis_tlast``
-   * - control packet with a cap of 0 or above 3,072
+   * - control packet with a cap of 0
      - nothing changes
    * - code packet with n of 0 or above 128
      - nothing is written, the packet is ignored whole
@@ -205,6 +206,12 @@ parity check r. Checks that the code does not use must be given as 0.
        written stay in the SRAMs
    * - code packet without ``s_axis_tlast`` on beat 32
      - as above, with the beats dropped up to ``s_axis_tlast``
+
+A cap field of all ones is how a driver asks for the largest cap, so a control
+packet whose cap is above 3,072 is taken with the cap at 3,072, and its active
+code takes effect. Releases up to 1.2 dropped such a packet whole, its active
+code with it, with nothing on the result stream to show it. Release 1.2.1 makes
+the change in the metal layers of the top.
 
 The written bit of code c is cleared at the first column write of the packet.
 A code packet cut after that leaves the code not written until a correct

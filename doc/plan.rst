@@ -630,7 +630,12 @@ Configuration
 -------------
 
 The configuration packet format and its rules are in the interface
-specification. The four SRAMs always hold the same data. A column write of one
+specification. A control packet whose cap field is above 3,072 sets the cap to
+3,072 and takes effect as a correct one does, where releases up to 1.2 dropped
+it whole. Release 1.2.1 makes that change in the top's lower metal layers on
+the spare cells of release 1.2 (Spare cells), and its RTL is kept as a patch to
+the parser, so the frozen RTL still builds the base. The four SRAMs always
+hold the same data. A column write of one
 code is a read-modify-write of its 16-bit field, issued to all four SRAMs at
 one address, and it takes four core cycles: the read, two cycles for the data
 to return and be merged, and the write. The column writes of a packet wait
