@@ -26,3 +26,18 @@ orbg_top,setup_slack_ns,0.053136
 orbg_top,synth_cells,38269
 orbg_top,timed_endpoints,50115
 orbg_top,wire_length_um,738970
+orbg_top_eco,bench_cycles_per_codeword,48
+orbg_top_eco,cell_area_um2,9429.6
+orbg_top_eco,core_area_um2,59988.4
+orbg_top_eco,die_area_um2,125344
+orbg_top_eco,excepted_endpoints,1412
+orbg_top_eco,exceptions,18
+orbg_top_eco,hold_slack_ns,0.017229
+orbg_top_eco,max_delays_ns,0.678
+orbg_top_eco,multicycles,5
+orbg_top_eco,period_ns,0.678
+orbg_top_eco,power_mw,72.2887
+orbg_top_eco,setup_slack_ns,0.0282
+orbg_top_eco,synth_cells,37829
+orbg_top_eco,timed_endpoints,50115
+orbg_top_eco,wire_length_um,739616
