@@ -1,6 +1,80 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 2cd317f. It delivers the same ``orbg_top`` as release 1.1, from the same RTL and
+testbench, with spare cells in the base layers of both levels, so that a later change of function can
+be made in the lower metal layers alone. Both levels give SIGNOFF PASS in ``--release`` runs on the
+layouts of this commit (run 010). The SHA-256 of the GDS is ``5d8ee004...`` for the tile and
+``e2a8b29b...`` for the top, in full in eco/base.sha256, against which make checks the rebuilt base of
+every later metal-only change.
+
+What changed and why:
+
+* Spare cells: 72 groups of 14 cells over the top's spine (a grid that leaves every cell within
+  24.1 um of a group, and more groups at the control modules) and 12 in each tile, about 1% of each
+  level's cell area. Their inputs are tied, their outputs open, and they are locked. The final stage
+  checks that every spare is still there with its cell, place and tied pins, and writes the list that
+  an ECO reads, which the hand-off package carries as ``<level>_spares.csv``.
+* The cap change of release 1.2.1 was mapped onto these spares as a trial before release. It needed
+  four spare groups at the configuration instead of two, and a buffered select, to reach +32.6 ps of
+  setup with a largest slew of 199 ps.
+* The SRAM clock pins are aimed at the registers' mean arrival at the pin itself, over the nets of the
+  local tree and ten buffer cells. They come -5.3 to +7.3 ps from the mean, where release 1.1's aim by
+  net alone gave 14 to 20 ps late on the new placement.
+* The ECO stage decides on setup repair from the slack after its own design repair.
+* The drop split simulates each level's workload itself and refuses an activity of another layout, so
+  the release needs no manual step between the record and the release runs.
+
+Figures at a glance
+~~~~~~~~~~~~~~~~~~~
+
+All figures are from run 010 (runs/010-release-1.2.rst) on the layouts of the release commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - ``orbg_tile``
+     - ``orbg_top``
+   * - sign-off verdict, ``--release``
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - setup slack, slow corner
+     - +37.0 ps
+     - +53.1 ps (flat +36.6 ps, inside a tile)
+   * - hold slack, fast corner
+     - +11.7 ps
+     - +17.2 ps (flat +11.7 ps)
+   * - register-file read and early stop, flat, slow
+     -
+     - +36.6 ps and +132.6 ps
+   * - static IR drop at sign-off
+     - 0.23%
+     - 1.74%
+   * - clock insertion delay, slow (``core_clk``)
+     - 137.0 ps
+     - 350.0 ps, skew 26.6 ps
+   * - spare cells
+     - 168 in 12 groups
+     - 1,008 in 72 groups
+   * - placed cells
+     - 10,690
+     - 67,776 (238,816 with the tiles)
+   * - power, workload at the typical corner
+     - 1.30 mW
+     - 72.3 mW with the tiles and SRAMs
+
+Known limits
+~~~~~~~~~~~~
+
+* Those of release 1.1 below, except the stale activity of the drop split.
+* The spare flip-flops are not scanned, so a patch that uses one adds a register that scan does not
+  test.
+
 Release 1.1
 -----------
 

@@ -35,3 +35,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,utilization_pc
 009,orbg_top,grt,51.1,0.0,14.0,0,,63264,,52,,009-release-1.1.rst
 009,orbg_top,eco,56.3,0.0,15.1,0,0,63427,65478,52,10.4,009-release-1.1.rst
 009,orbg_top,signoff,66.1,0.0,14.6,0,0,63427,65478,52,10.4,009-release-1.1.rst
+010,orbg_tile,final,34.3,0.0,12.1,0,0,2011,10690,66,2.7,010-release-1.2.rst
+010,orbg_tile,signoff,37.0,0.0,11.7,0,0,2011,10690,66,2.7,010-release-1.2.rst
+010,orbg_top,grt,57.5,0.0,14.0,0,,63664,,52,,010-release-1.2.rst
+010,orbg_top,eco,40.5,0.0,17.6,0,0,63664,67776,52,9.5,010-release-1.2.rst
+010,orbg_top,signoff,53.1,0.0,17.2,0,0,63664,67776,52,9.5,010-release-1.2.rst

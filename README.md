@@ -9,52 +9,56 @@ two levels: a hardened test tile (`orbg_tile`, a 128 x 16 register file with six
 hit logic) placed sixteen times, and the top (`orbg_top`) with the ingress, configuration, sorter,
 four SRAMs, pattern generator, hit collector and egress.
 
-![orbg_top, routed, 500.3 x 250.6 um, run 009](doc/images/orbg_top.png)
+![orbg_top, routed, 500.3 x 250.6 um, run 010](doc/images/orbg_top.png)
 
-**Status: release 1.1, commit cf2e3f8, signed off.** Both levels give SIGNOFF PASS in `--release`
-runs on the layouts of that commit, with every recorded figure compared and equal; the top's passed on
-its second run, after its first failed the faults check on a stale copy of the workload activity.
-`make signoff` on a clean checkout of the commit, with an empty build folder, rebuilt both levels to
-byte-identical GDS and ended with exit 0 in 93.2 minutes, and every project check that it ran passes
-(run 009). `core_clk` now runs on a designed trunk and H-tree to one tap a tile column, with the tree builder's local trees below, and reaches its latest flip-flops
-348.2 ps after the pin at the slow corner, 13% under the specification's 400 ps and inside the 360 ps
-aimed at. A post-route ECO stage repairs the routed layout of both levels. signoff/pending is empty.
-The RTL is frozen at commit cf082f0 (run 006). The release notes are in doc/release_notes.rst.
+**Status: release 1.2, commit 2cd317f, signed off.** Both levels give SIGNOFF PASS in `--release`
+runs on the layouts of that commit, with every recorded figure compared and equal (run 010); the
+top's passed on its second run, after the first, started beside the tile's, found no run of the tile. Release
+1.2 is release 1.1 with spare cells in the base layers of both levels: 72 groups of 14 cells over the
+top's spine, every cell of the spine within 24.1 um of one, and 12 in each tile, about 1% of each
+level's cell area. The release sequence needs no manual step: the record runs of the tile and the
+top, then their release runs. The RTL is frozen at commit cf082f0 (run 006).
+
+Release 1.2.1 makes one change of function in the top's lower metal layers on those spares (a control
+packet with a cap above 3,072 sets the cap to 3,072, interface specification, Configuration packets).
+At this commit `make` builds it by default (see Building and testing); it is not yet signed off. The
+release notes are in doc/release_notes.rst.
 
 ## Targets and results
 
-Every figure comes from run 009 on the layouts of the release commit, unless a row names another run.
-Flat timing and the clock report use the sign-off command's parasitics.
+Every figure comes from run 010 on the layouts of release 1.2, unless a row names another run. Flat
+timing and the clock report use the sign-off command's parasitics.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 678 ps, slack >= 0 | tile +39.6 ps, top +66.1 ps (sign-off), flat +39.7 ps (inside a tile) | 009 |
-| hold at FF | slack >= 0, top aimed at +8 ps | tile +13.0 ps, top +14.6 ps (sign-off), flat +13.0 ps | 009 |
-| fabric clock, 491.52 MHz | 2,034 ps | setup +399.3 ps (slow), hold +19.1 ps (fast), flat | 009, flat timing |
-| shift mode, both clocks | 10 ns | setup +373.3 ps at the slow corner, hold +13.0 ps at the fast corner (flat) | 009, flat timing |
-| register-file read, one cycle | slack >= 0 | +39.7 ps (flat, slow) | 009, flat timing |
-| early stop, at most 7 cycles | 7 registers, slack >= 0 | 7 registers, +100.1 ps (flat, slow); the collector's assertion holds in every run | 009, testbench |
-| throughput | 48 core cycles a codeword | 48.00 | test=workload, 009 |
-| results bit-exact against the model | every result | every bench run passes on the RTL and at gate level, and in the four-state simulator | 009 (bench, gatesim), tb/README.rst |
-| each reset alone and together | minimum length, each cycle of both crossings, random start | swept in test=core_reset, test=fabric_reset and test=both_resets | 009 |
-| SLVT share | at most 25% of cells | tile 2.8%, top 10.4% of the routed cells without fill and taps | 009 |
-| tile utilization | 64% | 63.5% placed | check-tile, 009 |
-| tile outline | near-square, pins on the spine edge, M1 to M6, at most 3,300 um2 | 57.456 x 57.240 um (3,288.78 um2), every pin south, signals to M6 | check-tile, 009 |
-| top outline | about 2:1, channels at most 10 um, at most 125,500 um2 | 500.256 x 250.560 um (1.997, 125,344 um2), 14 channels of 4.32 um | check-top, 009 |
-| static IR drop | tile 1%, top 2% (1.8% aimed at), 3% together | sign-off: tile 0.22%, top 1.73%; split: top 0.98% and 0.93%, tile 0.29%, at most 0.53% at a tile | 009, make ir-split |
-| clock-pin slew at TT | 60 ps | tile 24.8 ps, top 31.1 ps | 009 |
-| clock insertion delay, slow | 400 ps, 360 ps aimed at | core_clk 348.2 ps, fabric_clk 279.2 ps; tile alone 139.8 ps | 009, make clocks |
-| clock skew, slow and fast | tile 30 ps, top 60 ps, tiles within 30 ps of the top | tile 10.9 ps, top 26.8 ps, tiles -9.0 to +8.3 ps | 009, make clocks |
-| clock structure stable | two placements within 10 ps | 343.6 and 349.0 ps at densities 0.50 and 0.55 | make clocks-stability, 009 |
-| SRAM clock pins | at the top's mean, within 10 ps | 3.1 to 8.6 ps early at both corners | 009, make clocks |
-| global route of the top | no overflow | 0 gcell edges over | 009 |
+| core clock, setup at SS 0.63 V 100 C | 678 ps, slack >= 0 | tile +37.0 ps, top +53.1 ps (sign-off), flat +36.6 ps (inside a tile) | 010 |
+| hold at FF | slack >= 0, top aimed at +8 ps | tile +11.7 ps, top +17.2 ps (sign-off), flat +11.7 ps | 010 |
+| fabric clock, 491.52 MHz | 2,034 ps | setup +361.9 ps (slow), hold +17.7 ps (fast), flat | 010, flat timing |
+| shift mode, both clocks | 10 ns | setup +299.4 ps at the slow corner, hold +11.7 ps at the fast corner (flat) | 010, flat timing |
+| register-file read, one cycle | slack >= 0 | +36.6 ps (flat, slow) | 010, flat timing |
+| early stop, at most 7 cycles | 7 registers, slack >= 0 | 7 registers, +132.6 ps (flat, slow); the collector's assertion holds in every run | 010, testbench |
+| throughput | 48 core cycles a codeword | 48.00 | test=workload, 010 |
+| results bit-exact against the model | every result | every bench run passes on the RTL and at gate level, and in the four-state simulator | 010 (bench, gatesim), tb/README.rst |
+| each reset alone and together | minimum length, each cycle of both crossings, random start | swept in test=core_reset, test=fabric_reset and test=both_resets | 010 |
+| SLVT share | at most 25% of cells | tile 2.7%, top 9.5% of the routed cells without fill and taps, spares included | 010 |
+| tile utilization | 64% | 64.1% placed, spares included | check-tile, 010 |
+| tile outline | near-square, pins on the spine edge, M1 to M6, at most 3,300 um2 | 57.456 x 57.240 um (3,288.78 um2), every pin south, signals to M6 | check-tile, 010 |
+| top outline | about 2:1, channels at most 10 um, at most 125,500 um2 | 500.256 x 250.560 um (1.997, 125,344 um2), 14 channels of 4.32 um | check-top, 010 |
+| static IR drop | tile 1%, top 2% (1.8% aimed at), 3% together | sign-off: tile 0.23%, top 1.74%; split: top 1.21% and 1.13%, tile 0.27%, at most 0.52% at a tile | 010, make ir-split |
+| clock-pin slew at TT | 60 ps | tile 27.7 ps, top 29.7 ps | 010 |
+| clock insertion delay, slow | 400 ps, 360 ps aimed at | core_clk 350.0 ps, fabric_clk 223.0 ps; tile alone 137.0 ps | 010, make clocks |
+| clock skew, slow and fast | tile 30 ps, top 60 ps, tiles within 30 ps of the top | tile 12.9 ps, top 26.6 ps, tiles -12.6 to +0.7 ps | 010, make clocks |
+| clock structure stable | two placements within 10 ps | 342.6 and 346.7 ps at densities 0.50 and 0.55 | make clocks-stability, 010 |
+| SRAM clock pins | at the top's mean, within 10 ps | -5.3 to +7.3 ps at both corners | 010, make clocks |
+| global route of the top | no overflow | 0 gcell edges over | 010 |
 | scan chains | at most 1,200 flops | tile 3 of 798, top 65 of at most 933; every chain shifts end to end | check, shift |
-| placed cells | about 290,000 | 235,670 (top 65,478 and 16 tiles of 10,637) | 009 |
-| mutants | 26 of 30, 14 of 20 control | tile 30 and 20, top 30 and 19 | 009 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | 009 |
-| equivalence | proved | RTL to synthesis to routed netlist after the ECO stage at both levels, and by the sign-off command | make equiv-tile, equiv-top, 009 |
-| DRC, LVS | no class of error beyond a stock block's | both levels pass | 009 |
-| faults of the project's checks | each caught | tile 5 of 5, top 9 of 9 (one of them in release runs only); the ECO stage fails on a tightened clock | 009 |
+| spare cells | about 1% of the cell area, every spine cell within 25 um of a group | top 1,008 in 72 groups (1.1%, farthest cell 24.1 um), tile 168 in 12 (0.9%, 11.5 um); each in place after the repairs | 010, final stage |
+| placed cells | about 290,000 | 238,816 (top 67,776 and 16 tiles of 10,690), spares included | 010 |
+| mutants | 26 of 30, 14 of 20 control | tile 30 and 20, top 30 and 19 | 010 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | 010 |
+| equivalence | proved | RTL to synthesis to routed netlist after the ECO stage at both levels, and by the sign-off command | make equiv-tile, equiv-top, 010 |
+| DRC, LVS | no class of error beyond a stock block's | both levels pass | 010 |
+| faults of the project's checks | each caught | tile 5 of 5, top 9 of 9; the ECO stage fails on a tightened clock, the spare check on a moved spare | 010 |
 
 The planned size of 290,000 is not reached even at the largest accepted `TILES` of 16, so the
 specification corrects it (Sizing); nothing was padded or cut.
@@ -66,27 +70,44 @@ The test command, which CI runs through `.ci/run`, is
     bash scripts/ci.sh
 
 It runs the sign-off command's function checks (lock, design, bench, mutants, coverage) at both levels, the
-model's tests and the unit benches, the flow at full size to GDS at both levels, post-route ECO stage included, the
-early sign-off on each placed design, the equivalence of each level's last netlist with its RTL, the
-floorplan and scan check, the named-path report, the scan shift simulation, the four-state reset
-check, the route check (router markers and slack that signoff/pending does not list) and flat timing,
-and ends with a line `N passed, M failed`.
+model's tests and the unit benches, the bench of the patched copy of release 1.2.1, the flow at full
+size to GDS at both levels (post-route ECO stage and the metal-only change included), the early
+sign-off on each placed design, the equivalence of each level's last netlist with its RTL (the top's
+base and its patched layout each against their own RTL), the floorplan and scan check, the named-path
+report, the scan shift simulation, the four-state reset check, the route check (router markers and
+slack that signoff/pending does not list) of each level and of the patched top, and flat timing, and
+ends with a line `N passed, M failed`.
 
-CI passed 24 of 24 steps in 1,851 s (31 minutes) on a clean clone of commit 7106e30, which has the
-layouts and bench of release 1.0, just above the 30 minutes aimed at. The top's function checks (lock,
-design, bench and mutants) set that time in a lane of their own, most of it spent on the mutated bench
-of the whole top. Release 1.1 changed neither the RTL nor the bench, and its layouts build in under
-five minutes, but CI has not been timed on it here.
+CI passed 24 of 24 steps in 2,491 s (42 minutes) on a clean clone of commit 2cd317f, the release 1.2
+commit, with an empty HOME (run 010). The lane of the top's function checks (lock, design, bench and
+mutants of the whole top) took all of that time, while the other two lanes, the benches and the
+flow with its checks, ended after about 600 and 870 s. That run shared the machine's 15 cores with
+the release runs of both levels and the record run of release 1.2.1, and release 1.0's 1,851 s were
+taken on an idle machine, so the 42 minutes measure the load as much as the checks. Release 1.2.1
+adds three steps (the copy's bench, the base top's equivalence and the base top's route check), about a
+minute and a half of work.
 
-`make tile` and `make top` build the layouts, and `make handoff` builds the hand-off package in
-build/handoff: for each level the routed database and DEF, GDS, LEF, Liberty at three corners, netlist,
-SPEF and the SDC of each mode, and for the block the reference model with the command that runs it and
-the sign-off record, each folder with a manifest that `make handoff-check` verifies (see
-doc/integration.rst). `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
-sign-off command whole on each, the tile first, and then every project check (`make clocks`,
-`ir-split`, `scan-paths`, `flat`, `shift-*`, `check-*`, `paths-*`, `reset-xcheck`, `handoff` and the
-route check). `make clocks-stability` builds the top again at two placement densities and compares
-their largest clock insertion. build/ should be a link to a folder outside the checkout.
+`make tile` and `make top` build the layouts. With `ECO_STAGE` naming the top, as it does by default,
+`make top` builds the base as release 1.2 built it, checks both levels' GDS against release 1.2's
+checksums (eco/base.sha256), and then makes the metal-only change of release 1.2.1 in
+build/eco/orbg_top: the patched copy of the RTL, model and bench (`make eco-src`, eco/README.rst), its
+synthesis, the map of the patch onto the spares, the route of the changed nets on M2 to M4 and the
+timing of the changed paths. `make ECO_STAGE= top` builds release 1.2 alone, and `make eco-trial`
+maps the change onto the base's spares with placement parasitics. `make handoff` builds the hand-off
+package in build/handoff: for each level the routed database and DEF, GDS, LEF, Liberty at three
+corners, netlist, SPEF, the SDC of each mode and the spare list, and for the block the reference model
+with the command that runs it and the sign-off record, each folder with a manifest that `make
+handoff-check` verifies (see doc/integration.rst). `make signoff` rebuilds both levels from a clean
+checkout to GDS, runs the sign-off command whole on each (the tile's configuration, then the top's
+or, with `ECO_STAGE`, the change's), and then every project check (`make clocks`, `ir-split`,
+`scan-paths`, `flat`, `shift-*`, `check-*`, `paths-*`, `reset-xcheck`, `handoff` and the route
+check). `make clocks-stability` builds the top again at two placement densities and compares their
+largest clock insertion. build/ should be a link to a folder outside the checkout.
+
+A release is signed off by `signoff run` with `--record` on the tile's configuration and then the
+top's, and after the record is committed, with `--release` on both in the same order. The drop split
+that a release run's faults check calls simulates its own workload activity, so nothing is run by
+hand between them.
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, KLayout,
 Verilator, Python 3 and the machine's sign-off command, `signoff`, which is the project's
@@ -112,20 +133,20 @@ and equivalence tools, their versions and which of them runs each step are liste
 
 ## Open
 
-- `make signoff` at the release commit skips the named-path reports (`paths-tile`, `paths-top`), as it
-  did in release 1.0, because their shorthands shared one pattern rule. Commit c39f6bf fixes the rule,
-  and both reports pass when run by hand on the release layouts (run 009).
+- Release 1.2.1 is built by make at this commit but not yet signed off.
 - One of the top's 20 control mutants survives: one spine slot's reset synchronizer stuck released. It
   reaches no output, because every register that the slot reset clears is also cleared at its source
   (specification, Resets), so it stays listed as a miss of the bench.
-- The top's static drop at sign-off is 1.73% against the 1.8% aimed at and the 2% limit, with the peak
+- The top's static drop at sign-off is 1.74% against the 1.8% aimed at and the 2% limit, with the peak
   at the centre of an SRAM.
 - One outcome of a configuration packet waiting at a fabric reset (the column packet in effect and the
   control packet behind it lost) needs the reset in a one-cycle window and was not reached by the
   bench (tb/README.rst).
-- CI takes 31 minutes on release 1.0, just above the 30 aimed at, because of the top's mutants, and was
-  not timed on release 1.1 here.
+- CI took 42 minutes on release 1.2 on a loaded machine, over the 30 aimed at, most of it in the top's
+  mutants, and it has not been timed on an idle machine since release 1.0 (31 minutes).
 - The SRAM has a typical-corner view only, so paths that touch it, and the top's power and drop, are
   estimates.
-- The SRAM clock pins are placed on the local trees by the placement estimate at the tree step, which
-  reads those trees about 50 ps late, so their aim is given there as 50 ps early (run 009).
+- The spare flip-flops are not scanned, so a patch that uses one adds a register that scan does not
+  test.
+- The top's locked cell count (56,000) is twice the requirements' estimate of 28,000 instances at the
+  top; the lock is kept as given.
