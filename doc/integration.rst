@@ -494,16 +494,16 @@ given below.
    * - register-file read, one cycle
      - ``gen_tile[*].u_tile/low_select_q`` and ``high_select_q`` to
        ``gen_tile[*].u_tile/column_q``
-     - +39.6
-     - +333.1
-     - +139.0
-     - +61.1
+     - +36.6
+     - +337.8
+     - +158.7
+     - +66.9
    * - early stop, collector to generator
-     - ``u_collector.hit_q`` to ``u_generator.gen_valid``
-     - +86.2
-     - +336.3
-     - +270.9
-     - +136.5
+     - ``u_collector.hit_q`` to the generator (``gen_valid``, and ``gen_rank`` for hold)
+     - +132.6
+     - +365.5
+     - +89.0
+     - +34.3
 
 Spare cells
 -----------
@@ -520,6 +520,15 @@ it has no timing and draws only leakage. ``<level>_spares.csv`` lists them. The
 spare flip-flops are outside the clock trees and the scan chains, and their
 outputs are open. A metal-only change that uses spares is delivered as a new
 release of the block, with new masks for the layers that it names.
+
+Release 1.2.1 is such a change of release 1.2, at the top only. It uses 13
+spares of five groups at the configuration, and its wiring differs from release
+1.2 on M2, M3 and M4 and the vias V1, V2 and V3 alone, so those six masks are
+new. The base layers, M1 and everything from V4 up to M9 are release 1.2's, and
+every cell, pin and port is where it was. The tile is unchanged. Only the
+``orbg_top`` folder of the package differs, with its views written from the
+patched layout: the timing models change only inside the block, where the
+configuration's cap register takes the change.
 
 Known limits
 ------------
@@ -540,7 +549,8 @@ Known limits
   are one extraction.
 * The constraints have no capture mode. A capture cycle, with ``scan_en`` at 0
   and ``test_mode`` at 1, is timed by neither ``func`` nor ``shift``.
-* The figures of these notes are those of run 009, the layouts of release
-  1.1.
+* The figures of these notes are those of run 010, the layouts of release
+  1.2, which release 1.2.1 leaves as they are on every path that these notes
+  name.
 * The 2.16 um keep-out and the stacked placement of two instances are rules of
   the block. No SoC floorplan was built here, so no rule check has run on them.

@@ -1,6 +1,80 @@
 Release notes
 =============
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 is commit 1e1b607. It is release 1.2 with one change of function made in the top's
+lower metal layers on release 1.2's spare cells: a control packet whose cap field is above 3,072 now
+sets the cap to 3,072 and its active code takes effect, where release 1.2 dropped it whole, active
+code and all, with nothing on the result stream to show it. A cap field of all ones is how a driver
+asks for the largest cap. A cap of 0 still changes nothing, and every other incorrect configuration
+packet keeps its outcome (interface specification, Configuration packets).
+
+What changed and why:
+
+* Function: the parser's change, the model's and five new bench cases are patches in eco/, which make
+  applies to a copy, since the RTL, model and bench of release 1.2 are frozen. The cases of caps 3,073
+  and 4,095 fail on release 1.2's RTL and pass on the patched copy, and the other three pass on both.
+* Layout: 13 spares of five groups at the configuration (an inverter, a BUFx4f, ten NOR2 and a tie
+  cell) carry the change, found and mapped by query on the routed base. Only 43 nets changed, routed
+  on M2 to M4 with every other wire held. No cell was added, removed, resized or moved.
+* Masks: V1, M2, V2, M3, V3 and M4 of the top are new. The base layers, M1, and V4 to M9 are
+  release 1.2's, and the tile is unchanged, its GDS byte for byte.
+* The hand-off package's ``orbg_top`` folder and model come from the patched layout and the patched
+  copy.
+
+Figures at a glance
+~~~~~~~~~~~~~~~~~~~
+
+All figures are from run 011 (runs/011-release-1.2.1.rst) on the layouts of the release commit. The
+tile's are release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - ``orbg_tile``
+     - ``orbg_top``
+   * - sign-off verdict
+     - SIGNOFF PASS, ``--release``
+     - SIGNOFF PASS with ``--record`` (``orbg_top_eco``), and in ``make signoff`` on a clean checkout
+   * - frozen against release 1.2
+     - GDS byte-identical
+     - no cell added, removed, resized or moved; M5 to M9 and V4 to V9 unchanged; 43 nets rerouted
+   * - setup slack, slow corner
+     - +37.0 ps
+     - +28.2 ps (flat +27.8 ps, the change's own path)
+   * - hold slack, fast corner
+     - +11.7 ps
+     - +17.2 ps (flat +11.7 ps)
+   * - changed paths, slow setup and fast hold
+     -
+     - +17.8 ps and +51.0 ps (flow's extraction), largest slew 240 ps
+   * - register-file read and early stop, flat, slow
+     -
+     - +36.6 ps and +132.6 ps
+   * - static IR drop at sign-off
+     - 0.23%
+     - 1.74%
+   * - spares used
+     -
+     - 13 of 1,008
+   * - power, workload at the typical corner
+     - 1.30 mW
+     - 72.3 mW with the tiles and SRAMs
+
+Known limits
+~~~~~~~~~~~~
+
+* Those of release 1.2.
+* The change takes the top's slow setup slack from +40.5 ps to +17.8 ps in the flow, on the change's
+  own path through the limit test and the spare buffer, against a repair margin of 40 ps that the
+  metal-only change cannot apply.
+* The released netlist keeps the gates that the change cut off (their outputs open), as a metal-only
+  change must.
+
 Release 1.2
 -----------
 

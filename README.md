@@ -11,27 +11,32 @@ four SRAMs, pattern generator, hit collector and egress.
 
 ![orbg_top, routed, 500.3 x 250.6 um, run 010](doc/images/orbg_top.png)
 
-**Status: release 1.2, commit 2cd317f, signed off.** Both levels give SIGNOFF PASS in `--release`
-runs on the layouts of that commit, with every recorded figure compared and equal (run 010); the
-top's passed on its second run, after the first, started beside the tile's, found no run of the tile. Release
-1.2 is release 1.1 with spare cells in the base layers of both levels: 72 groups of 14 cells over the
-top's spine, every cell of the spine within 24.1 um of one, and 12 in each tile, about 1% of each
-level's cell area. The release sequence needs no manual step: the record runs of the tile and the
-top, then their release runs. The RTL is frozen at commit cf082f0 (run 006).
-
-Release 1.2.1 makes one change of function in the top's lower metal layers on those spares (a control
-packet with a cap above 3,072 sets the cap to 3,072, interface specification, Configuration packets).
-At this commit `make` builds it by default (see Building and testing); it is not yet signed off. The
-release notes are in doc/release_notes.rst.
+**Status: release 1.2.1, commit 1e1b607, not yet signed off in release runs; release 1.2, commit
+2cd317f, signed off.** Release 1.2 is release 1.1 with spare cells in the base layers of both levels:
+72 groups of 14 cells over the top's spine, every cell of the spine within 24.1 um of one, and 12 in
+each tile, about 1% of each level's cell area. Both of its levels give SIGNOFF PASS in `--release`
+runs (run 010). Release 1.2.1 is release 1.2 with one change of function made in the top's metal on
+those spares: a control packet with a cap above 3,072 sets the cap to 3,072 (interface specification,
+Configuration packets), where release 1.2 drops it. Its RTL, model and bench changes are patches in
+eco/, and the frozen RTL (commit cf082f0) still builds the base. The change uses 13 spares, adds,
+removes and moves no cell, and changes the masks of V1, M2, V2, M3, V3 and M4 only: the sign-off
+command's `frozen` check against the rebuilt base passes with M5 to M9 and V4 to V9 unchanged (run
+011). At commit 1e1b607 the tile gives SIGNOFF PASS with `--release` and the change's configuration
+with `--record`, and `make signoff` on a clean checkout, with an empty build folder, rebuilt the base
+to release 1.2's GDS, applied the change to the same GDS as here, and ended with exit 0 in 80.9
+minutes, `paths-tile` and `paths-top` among its checks. The `--release` run of the change's
+configuration was stopped by the machine's memory limit while the clean checkout ran beside it, and
+was started again. The release notes are in doc/release_notes.rst.
 
 ## Targets and results
 
-Every figure comes from run 010 on the layouts of release 1.2, unless a row names another run. Flat
-timing and the clock report use the sign-off command's parasitics.
+Every figure comes from run 010 on the layouts of release 1.2, unless a row names run 011 (release
+1.2.1), which leaves the tile and every other figure as they are. Flat timing and the clock report use
+the sign-off command's parasitics.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 678 ps, slack >= 0 | tile +37.0 ps, top +53.1 ps (sign-off), flat +36.6 ps (inside a tile) | 010 |
+| core clock, setup at SS 0.63 V 100 C | 678 ps, slack >= 0 | tile +37.0 ps, top +53.1 ps (sign-off), flat +36.6 ps (inside a tile); release 1.2.1: top +28.2 ps, flat +27.8 ps | 010, 011 |
 | hold at FF | slack >= 0, top aimed at +8 ps | tile +11.7 ps, top +17.2 ps (sign-off), flat +11.7 ps | 010 |
 | fabric clock, 491.52 MHz | 2,034 ps | setup +361.9 ps (slow), hold +17.7 ps (fast), flat | 010, flat timing |
 | shift mode, both clocks | 10 ns | setup +299.4 ps at the slow corner, hold +11.7 ps at the fast corner (flat) | 010, flat timing |
@@ -58,7 +63,10 @@ timing and the clock report use the sign-off command's parasitics.
 | coverage | 90% of lines and branches | 100% and 100% at both levels | 010 |
 | equivalence | proved | RTL to synthesis to routed netlist after the ECO stage at both levels, and by the sign-off command | make equiv-tile, equiv-top, 010 |
 | DRC, LVS | no class of error beyond a stock block's | both levels pass | 010 |
-| faults of the project's checks | each caught | tile 5 of 5, top 9 of 9; the ECO stage fails on a tightened clock, the spare check on a moved spare | 010 |
+| faults of the project's checks | each caught | tile 5 of 5, top 9 of 9; the ECO stage fails on a tightened clock, the spare check on a moved spare; release 1.2.1: the map fails with every NOR-capable spare used (1 of 1) | 010, 011 |
+| metal-only change | no cell added, removed or moved, M5 to M9 and V4 to V9 unchanged, equivalent to the patched RTL | frozen 18 of 18, 43 nets rerouted on V1 to M4; equiv and rtl pass, and the project's proof of the patched netlist | 011 |
+| changed paths, by name | slack >= 0, slew within 320 ps | slow setup +17.8 ps (`head_word_q[18]` to `u_config.cap_q[0]` through the limit test and spares), data pins at least +28.8 ps (`_47714_/A3`); fast hold +51.0 ps; largest slew 240.2 ps | 011, flow's extraction |
+| cap cases | 3,073 and 4,095 fail on release 1.2's RTL and pass on the patch, the others pass on both | as stated (make eco-bench-base, eco-bench) | 011 |
 
 The planned size of 290,000 is not reached even at the largest accepted `TILES` of 16, so the
 specification corrects it (Sizing); nothing was padded or cut.
@@ -133,7 +141,9 @@ and equivalence tools, their versions and which of them runs each step are liste
 
 ## Open
 
-- Release 1.2.1 is built by make at this commit but not yet signed off.
+- The `--release` run of release 1.2.1's top configuration has not ended at this commit (see Status).
+- The change leaves the top's slow setup at +28.2 ps at sign-off (+17.8 ps in the flow), under the
+  flow's 40 ps margin, which a metal-only change cannot apply.
 - One of the top's 20 control mutants survives: one spine slot's reset synchronizer stuck released. It
   reaches no output, because every register that the slot reset clears is also cleared at its source
   (specification, Resets), so it stays listed as a miss of the bench.
