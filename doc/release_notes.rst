@@ -39,7 +39,7 @@ tile's are release 1.2's.
      - ``orbg_top``
    * - sign-off verdict
      - SIGNOFF PASS, ``--release``
-     - SIGNOFF PASS with ``--record`` (``orbg_top_eco``), and in ``make signoff`` on a clean checkout
+     - SIGNOFF PASS, ``--release`` (``orbg_top_eco``), and in ``make signoff`` on a clean checkout
    * - frozen against release 1.2
      - GDS byte-identical
      - no cell added, removed, resized or moved; M5 to M9 and V4 to V9 unchanged; 43 nets rerouted

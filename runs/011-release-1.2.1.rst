@@ -100,7 +100,18 @@ gave SIGNOFF PASS with ``--record`` (31 passed)::
     SIGNOFF PASS orbg_top_eco: 31 passed; not applicable: antenna, rebuilt, record
 
 Its first ``--release`` run was killed by the kernel's out-of-memory killer (exit 137, 48 GB in use)
-while ``make signoff`` ran on a clean checkout beside it, and it was started again alone.
+while ``make signoff`` ran on a clean checkout beside it. Started again alone on the same build of
+commit 1e1b607, it gave SIGNOFF PASS in 58 minutes, with the record compared::
+
+    PASS  frozen       18 of 18 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  faults       1 of 1 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS orbg_top_eco: 32 passed; not applicable: antenna, rebuilt
+
+On the patched copy, the mutants check caught 30 of 30 and 19 of 20 control mutants, and coverage
+was 776 of 776 lines and 275 of 275 branches. The one survivor is release 1.2's: one spine slot's
+reset synchronizer stuck released, listed under Open in the README.
 
 ``make signoff`` on a clean clone of commit 1e1b607, with an empty build folder, ended with exit 0 in
 80.9 minutes. It rebuilt the base to release 1.2's GDS (tile ``5d8ee004``, top ``e2a8b29b``, checked

@@ -11,8 +11,8 @@ four SRAMs, pattern generator, hit collector and egress.
 
 ![orbg_top, routed, 500.3 x 250.6 um, run 010](doc/images/orbg_top.png)
 
-**Status: release 1.2.1, commit 1e1b607, not yet signed off in release runs; release 1.2, commit
-2cd317f, signed off.** Release 1.2 is release 1.1 with spare cells in the base layers of both levels:
+**Status: release 1.2.1, commit 1e1b607, signed off; release 1.2, commit 2cd317f, signed off.**
+Release 1.2 is release 1.1 with spare cells in the base layers of both levels:
 72 groups of 14 cells over the top's spine, every cell of the spine within 24.1 um of one, and 12 in
 each tile, about 1% of each level's cell area. Both of its levels give SIGNOFF PASS in `--release`
 runs (run 010). Release 1.2.1 is release 1.2 with one change of function made in the top's metal on
@@ -21,12 +21,11 @@ Configuration packets), where release 1.2 drops it. Its RTL, model and bench cha
 eco/, and the frozen RTL (commit cf082f0) still builds the base. The change uses 13 spares, adds,
 removes and moves no cell, and changes the masks of V1, M2, V2, M3, V3 and M4 only: the sign-off
 command's `frozen` check against the rebuilt base passes with M5 to M9 and V4 to V9 unchanged (run
-011). At commit 1e1b607 the tile gives SIGNOFF PASS with `--release` and the change's configuration
-with `--record`, and `make signoff` on a clean checkout, with an empty build folder, rebuilt the base
-to release 1.2's GDS, applied the change to the same GDS as here, and ended with exit 0 in 80.9
-minutes, `paths-tile` and `paths-top` among its checks. The `--release` run of the change's
-configuration was stopped by the machine's memory limit while the clean checkout ran beside it, and
-was started again. The release notes are in doc/release_notes.rst.
+011). At commit 1e1b607 the tile and the change's configuration give SIGNOFF PASS with `--release`
+(29 and 32 passed, record 14 of 14 and 17 of 17), and `make signoff` on a clean checkout, with an
+empty build folder, rebuilt the base to release 1.2's GDS, applied the change to the same GDS as
+here, and ended with exit 0 in 80.9 minutes, `paths-tile` and `paths-top` among its checks (run 011).
+The release notes are in doc/release_notes.rst.
 
 ## Targets and results
 
@@ -141,7 +140,6 @@ and equivalence tools, their versions and which of them runs each step are liste
 
 ## Open
 
-- The `--release` run of release 1.2.1's top configuration has not ended at this commit (see Status).
 - The change leaves the top's slow setup at +28.2 ps at sign-off (+17.8 ps in the flow), under the
   flow's 40 ps margin, which a metal-only change cannot apply.
 - One of the top's 20 control mutants survives: one spine slot's reset synchronizer stuck released. It
