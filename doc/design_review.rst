@@ -349,8 +349,10 @@ top-level testbench (tb/README.rst).
    * - R8
      - CI has not been timed since release 1.0 (1,851 s).
      - minor
-     - Timed on release 1.2, with the time of each lane.
-     - ``bash .ci/run`` on a clean clone, run 010
+     - Timed with the time of each lane: 2,491 s on release 1.2 on a loaded
+       machine, and 1,880 s on release 1.2.1 on an idle one, where the top's
+       mutants lane takes all of it and the other lanes 424 s and 580 s.
+     - ``bash .ci/run`` on a clean clone, runs 010 and 011
    * - E1
      - Routing the patch with the flow's ECO stage lets the router move
        neighbours and the clock trunk, and destroying a changed net's wire

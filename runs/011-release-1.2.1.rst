@@ -120,3 +120,23 @@ against eco/base.sha256 before the patch ran) and the patched top to the same GD
 configuration SIGNOFF PASS (32 passed, frozen 18 of 18, faults 1 of 1, record 17 of 17, every
 figure within the record's bound), and every project check passed, ``paths-tile`` and ``paths-top``
 among them (R6), with the hand-off package built from the patched layout and its record verified.
+
+CI
+--
+
+``bash .ci/run`` on a clean clone of commit 0287928 (this release with its sign-off notes), with an
+empty HOME and nothing else running, passed 27 of 27 steps in 1,880 s (31 minutes 22 seconds with the
+package step)::
+
+    PASS  eco_bench           73 s
+    PASS  top_function      1880 s
+    PASS  flow_top           239 s
+    PASS  equiv_top_base      14 s
+    PASS  route_top_base       1 s
+    ci: 1880 s in all
+    27 passed, 0 failed
+
+The lane of the top's function checks (lock, design, bench and mutants) took all of that time. The
+bench lane (the tile's function checks, the top's coverage, the model, the unit benches, the reset
+check and the copy's bench) took 424 s, and the layout lane (both levels to GDS, the change, and
+every check of their results) 580 s.

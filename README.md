@@ -85,14 +85,13 @@ report, the scan shift simulation, the four-state reset check, the route check (
 slack that signoff/pending does not list) of each level and of the patched top, and flat timing, and
 ends with a line `N passed, M failed`.
 
-CI passed 24 of 24 steps in 2,491 s (42 minutes) on a clean clone of commit 2cd317f, the release 1.2
-commit, with an empty HOME (run 010). The lane of the top's function checks (lock, design, bench and
-mutants of the whole top) took all of that time, while the other two lanes, the benches and the
-flow with its checks, ended after about 600 and 870 s. That run shared the machine's 15 cores with
-the release runs of both levels and the record run of release 1.2.1, and release 1.0's 1,851 s were
-taken on an idle machine, so the 42 minutes measure the load as much as the checks. Release 1.2.1
-adds three steps (the copy's bench, the base top's equivalence and the base top's route check), about a
-minute and a half of work.
+CI passed 27 of 27 steps in 1,880 s (31 minutes; 31.4 minutes with the package step) on a clean
+clone of commit 0287928 (release 1.2.1 with its sign-off notes), with an empty HOME on an otherwise
+idle machine (run 011). The lane of the top's function checks (lock, design, bench and mutants of the whole top) took
+all of that time, most of it in the mutants, while the other two lanes, the benches (424 s) and the
+flow with its checks (580 s), ended long before. On release 1.2 (commit 2cd317f) CI passed 24 of 24
+in 2,491 s while the machine also ran the release runs of both levels (run 010); release 1.2.1 adds
+the copy's bench, the base top's equivalence and the base top's route check, 88 s of work.
 
 `make tile` and `make top` build the layouts. With `ECO_STAGE` naming the top, as it does by default,
 `make top` builds the base as release 1.2 built it, checks both levels' GDS against release 1.2's
@@ -150,8 +149,8 @@ and equivalence tools, their versions and which of them runs each step are liste
 - One outcome of a configuration packet waiting at a fabric reset (the column packet in effect and the
   control packet behind it lost) needs the reset in a one-cycle window and was not reached by the
   bench (tb/README.rst).
-- CI took 42 minutes on release 1.2 on a loaded machine, over the 30 aimed at, most of it in the top's
-  mutants, and it has not been timed on an idle machine since release 1.0 (31 minutes).
+- CI takes 31 minutes on an idle machine (release 1.2.1), just over the 30 aimed at, almost all of it
+  in the top's mutants.
 - The SRAM has a typical-corner view only, so paths that touch it, and the top's power and drop, are
   estimates.
 - The spare flip-flops are not scanned, so a patch that uses one adds a register that scan does not
