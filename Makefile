@@ -6,14 +6,12 @@ include tools/tools.mk
 include flow/platform.mk
 
 # the layout of each level that the project's checks read, and the sign-off run of each
-# ECO_STAGE names the levels whose metal-only change is made, and then stands for them: release 1.2.1
-# is release 1.2 with the cap change in the top's metal.
-ECO_STAGE ?= orbg_top
+# ECO_STAGE names the levels whose metal-only change is made, and then stands for them.
+ECO_STAGE ?=
 LAYOUT_DIR_orbg_tile = $(BUILD)/$(if $(filter orbg_tile,$(ECO_STAGE)),eco/)orbg_tile
 LAYOUT_DIR_orbg_top = $(BUILD)/$(if $(filter orbg_top,$(ECO_STAGE)),eco/)orbg_top
 SIGNOFF_NAME_orbg_tile = orbg_tile$(if $(filter orbg_tile,$(ECO_STAGE)),_eco)
 SIGNOFF_NAME_orbg_top = orbg_top$(if $(filter orbg_top,$(ECO_STAGE)),_eco)
-DESIGN_JSON_orbg_top = $(if $(filter orbg_top,$(ECO_STAGE)),$(BUILD)/eco/src/designs/orbg_top.json,designs/orbg_top.json)
 
 .PHONY: all tile top FORCE
 FORCE:
@@ -27,9 +25,9 @@ tile:
 
 # The top of a release with a metal-only change is its base, built as it was released, and then the
 # change on it.
-top: tile $(if $(filter orbg_top,$(ECO_STAGE)),eco-src)
+top: tile
 	$(MAKE) LEVEL=orbg_top ECO_STAGE= gds views
-	$(if $(filter orbg_top,$(ECO_STAGE)),$(MAKE) LEVEL=orbg_top synth gds views)
+	$(if $(filter orbg_top,$(ECO_STAGE)),$(MAKE) LEVEL=orbg_top gds views)
 
 # every level to GDS, then the sign-off command on each, the tile first, and the project's own checks
 # Every step runs even after a failure, so that one run lists every miss, and the target fails at the end.
@@ -67,10 +65,9 @@ handoff:
 	$(MAKE) handoff-model handoff-record
 
 # The command of RUN.txt is run as written, from the package folder, and its output is quoted there.
-# With the top's metal-only change the model is the patched copy's.
-MODEL_ROOT = $(if $(filter orbg_top,$(ECO_STAGE)),$(BUILD)/eco/src,.)
+MODEL_ROOT := .
 
-handoff-model: $(if $(filter orbg_top,$(ECO_STAGE)),eco-src)
+handoff-model:
 	rm -rf $(HANDOFF_ROOT)/model
 	mkdir -p $(HANDOFF_ROOT)/model $(HANDOFF_ROOT)/work
 	cp $(MODEL_ROOT)/model/orbg_model.py scripts/model_case.py $(MODEL_ROOT)/tests/cases/$(MODEL_CASE).in.hex \
@@ -142,13 +139,7 @@ DIR := $(BASE_DIR)
 else
 DIR := $(BUILD)/eco/$(LEVEL)
 endif
-# The level of a metal-only change is described by the patched copy (make eco-src), whose RTL its new
-# synthesis and its equivalence read.
-ifeq ($(ECO_LEVEL),)
 DESIGN_JSON := designs/$(LEVEL).json
-else
-DESIGN_JSON := $(BUILD)/eco/src/designs/$(LEVEL).json
-endif
 ifeq ($(wildcard $(DESIGN_JSON)),)
 $(error $(DESIGN_JSON) is missing)
 endif
@@ -441,4 +432,3 @@ endif
 include tools/equiv.mk
 include tools/checks.mk
 include tools/flat.mk
-include eco/eco.mk

@@ -74,7 +74,8 @@
       "+test=hits",
       "+test=core_reset +verilator+rand+reset+2 +verilator+seed+11",
       "+test=fabric_reset +verilator+rand+reset+2 +verilator+seed+12",
-      "+test=both_resets +verilator+rand+reset+2 +verilator+seed+13"
+      "+test=both_resets +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=caps"
     ]
   },
   "spec": "doc/plan.rst",

@@ -210,8 +210,9 @@ parity check r. Checks that the code does not use must be given as 0.
 A cap field of all ones is how a driver asks for the largest cap, so a control
 packet whose cap is above 3,072 is taken with the cap at 3,072, and its active
 code takes effect. Releases up to 1.2 dropped such a packet whole, its active
-code with it, with nothing on the result stream to show it. Release 1.2.1 makes
-the change in the metal layers of the top.
+code with it, with nothing on the result stream to show it. Release 1.2.1 made
+the change in the metal layers of the top, and from release 1.3 the RTL holds
+it.
 
 The written bit of code c is cleared at the first column write of the packet.
 A code packet cut after that leaves the code not written until a correct

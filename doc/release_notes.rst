@@ -13,8 +13,8 @@ packet keeps its outcome (interface specification, Configuration packets).
 
 What changed and why:
 
-* Function: the parser's change, the model's and five new bench cases are patches in eco/, which make
-  applies to a copy, since the RTL, model and bench of release 1.2 are frozen. The cases of caps 3,073
+* Function: the parser's change, the model's and five new bench cases were patches in eco/, which make
+  applied to a copy, since the RTL, model and bench of release 1.2 were frozen. The cases of caps 3,073
   and 4,095 fail on release 1.2's RTL and pass on the patched copy, and the other three pass on both.
 * Layout: 13 spares of five groups at the configuration (an inverter, a BUFx4f, ten NOR2 and a tie
   cell) carry the change, found and mapped by query on the routed base. Only 43 nets changed, routed
@@ -75,6 +75,16 @@ Known limits
 * The released netlist keeps the gates that the change cut off (their outputs open), as a metal-only
   change must.
 
+Rebuilding
+~~~~~~~~~~
+
+``make`` at commit 1e1b607 rebuilds the release from its own files and reproduces its GDS: the tile
+``5d8ee004...``, release 1.2's base top ``e2a8b29b...`` and the patched top ``cd853657...``. Its
+sign-off record stands as run in run 011. A sign-off run at that commit beside a later lock fails the
+lock check, because the locked testbench has since moved on: from release 1.3 the change is in the
+RTL, the model, the vectors and the bench themselves, so the patches in eco/ and the configuration
+``orbg_top_eco`` have left the build.
+
 Release 1.2
 -----------
 
@@ -82,8 +92,8 @@ Release 1.2 is commit 2cd317f. It delivers the same ``orbg_top`` as release 1.1,
 testbench, with spare cells in the base layers of both levels, so that a later change of function can
 be made in the lower metal layers alone. Both levels give SIGNOFF PASS in ``--release`` runs on the
 layouts of this commit (run 010). The SHA-256 of the GDS is ``5d8ee004...`` for the tile and
-``e2a8b29b...`` for the top, in full in eco/base.sha256, against which make checks the rebuilt base of
-every later metal-only change.
+``e2a8b29b...`` for the top, in full in eco/base.sha256 at commit 1e1b607, against which make checked
+the rebuilt base of release 1.2.1.
 
 What changed and why:
 

@@ -53,11 +53,6 @@ top_function_lane() {
   limit=4800 step top_function signoff_run signoff/orbg_top.toml --only lock,design,bench,mutants --out build/ci/top_function
 }
 
-# the patched copy of the metal-only change, and its bench
-eco_bench() {
-  make eco-src && signoff_run signoff/orbg_top_eco.toml --only bench --out build/ci/eco_bench
-}
-
 function_lane() {
   lane=a
   sequence=0
@@ -69,7 +64,6 @@ function_lane() {
     step "unit_${name#run_}" bash "$bench"
   done
   step reset_xcheck make reset-xcheck
-  step eco_bench eco_bench
 }
 
 # flow at full size as far as it goes, and the checks of its results
@@ -83,7 +77,6 @@ layout_lane() {
   step early_top signoff_run signoff/orbg_top.toml --early build/orbg_top/5_place.def --out build/ci/orbg_top_early
 
   step equiv_tile make equiv-tile
-  step equiv_top_base make equiv-top ECO_STAGE=
   step equiv_top make equiv-top
 
   step check_tile make check-tile
@@ -95,8 +88,7 @@ layout_lane() {
   step shift_top make shift-top
 
   step route_tile python3 scripts/check_route.py orbg_tile
-  step route_top_base python3 scripts/check_route.py orbg_top
-  step route_top python3 scripts/check_route.py orbg_top build/eco/orbg_top
+  step route_top python3 scripts/check_route.py orbg_top
   step flat make flat
 }
 

@@ -1,158 +1,0 @@
-include = "signoff/orbg_top.limits.toml"
-design = "build/eco/src/designs/orbg_top.json"
-
-[files]
-synth = "build/eco/orbg_top/1_synth.v"
-def = "build/eco/orbg_top/final.def"
-gds = "build/eco/orbg_top/final.gds"
-
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.1]
-output_ns = [0.0, 0.1]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 10.0
-
-[[timing.port]]
-name = "*"
-modes = ["func"]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 10.0
-
-[[mode]]
-name = "func"
-sdc = ["constraints/orbg_top.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/orbg_top.sdc"]
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["tb/models/fakeram7_128x64.sv"]
-
-[[macro]]
-name = "orbg_tile"
-lef = "build/orbg_tile/orbg_tile.lef"
-gds = "build/orbg_tile/final.gds"
-lib = { slow = "build/orbg_tile/orbg_tile_slow.lib", typical = "build/orbg_tile/orbg_tile_typical.lib", fast = "build/orbg_tile/orbg_tile_fast.lib" }
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the top chains are stitched by location after global placement"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "fabric_rst_n"]
-modes = ["func"]
-reason = "asynchronous resets, released through orbg_reset_sync in each domain"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "fabric_rst_n"]
-modes = ["shift"]
-reason = "test_mode holds every internal reset released in shift mode, so the raw resets reach only the bypassed reset synchronizers"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core_reset_sync.second_q", "u_fabric_reset_sync.second_q"]
-modes = ["func"]
-reason = "each domain's synchronized reset is copied into the other domain through orbg_reset_sync, so that a release is seen only after the other domain has released"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ingress.u_fifo.write_gray_q", "u_ingress.u_fifo.read_gray_q", "u_egress.u_fifo.write_gray", "u_egress.u_fifo.read_gray"]
-gated_by = ["u_core_reset_sync.second_q", "u_fabric_reset_sync.second_q", "u_core_reset_copy.second_q", "u_fabric_reset_copy.second_q"]
-reason = "Gray-coded FIFO pointers into orbg_sync, cleared by the synchronized resets"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ingress.u_fifo.g_entry*", "u_egress.u_fifo.storage"]
-reason = "FIFO words, read only once the synchronized write pointer shows them"
-
-[power]
-sources.VDD = [
-  ["M9", 7.36, 19.0], ["M9", 7.36, 23.0], ["M9", 7.36, 27.0], ["M9", 7.36, 31.0],
-  ["M9", 7.36, 119.0], ["M9", 7.36, 123.0], ["M9", 7.36, 127.0], ["M9", 7.36, 131.0],
-  ["M9", 7.36, 219.0], ["M9", 7.36, 223.0], ["M9", 7.36, 227.0], ["M9", 7.36, 231.0],
-  ["M9", 50.56, 69.0], ["M9", 50.56, 73.0], ["M9", 50.56, 77.0], ["M9", 50.56, 81.0],
-  ["M9", 50.56, 169.0], ["M9", 50.56, 173.0], ["M9", 50.56, 177.0], ["M9", 50.56, 181.0],
-  ["M9", 93.76, 19.0], ["M9", 93.76, 23.0], ["M9", 93.76, 27.0], ["M9", 93.76, 31.0],
-  ["M9", 93.76, 119.0], ["M9", 93.76, 123.0], ["M9", 93.76, 127.0], ["M9", 93.76, 131.0],
-  ["M9", 93.76, 219.0], ["M9", 93.76, 223.0], ["M9", 93.76, 227.0], ["M9", 93.76, 231.0],
-  ["M9", 136.96, 69.0], ["M9", 136.96, 73.0], ["M9", 136.96, 77.0], ["M9", 136.96, 81.0],
-  ["M9", 136.96, 169.0], ["M9", 136.96, 173.0], ["M9", 136.96, 177.0], ["M9", 136.96, 181.0],
-  ["M9", 180.16, 19.0], ["M9", 180.16, 23.0], ["M9", 180.16, 27.0], ["M9", 180.16, 31.0],
-  ["M9", 180.16, 119.0], ["M9", 180.16, 123.0], ["M9", 180.16, 127.0], ["M9", 180.16, 131.0],
-  ["M9", 180.16, 219.0], ["M9", 180.16, 223.0], ["M9", 180.16, 227.0], ["M9", 180.16, 231.0],
-  ["M9", 223.36, 69.0], ["M9", 223.36, 73.0], ["M9", 223.36, 77.0], ["M9", 223.36, 81.0],
-  ["M9", 223.36, 169.0], ["M9", 223.36, 173.0], ["M9", 223.36, 177.0], ["M9", 223.36, 181.0],
-  ["M9", 266.56, 19.0], ["M9", 266.56, 23.0], ["M9", 266.56, 27.0], ["M9", 266.56, 31.0],
-  ["M9", 266.56, 119.0], ["M9", 266.56, 123.0], ["M9", 266.56, 127.0], ["M9", 266.56, 131.0],
-  ["M9", 266.56, 219.0], ["M9", 266.56, 223.0], ["M9", 266.56, 227.0], ["M9", 266.56, 231.0],
-  ["M9", 309.76, 69.0], ["M9", 309.76, 73.0], ["M9", 309.76, 77.0], ["M9", 309.76, 81.0],
-  ["M9", 309.76, 169.0], ["M9", 309.76, 173.0], ["M9", 309.76, 177.0], ["M9", 309.76, 181.0],
-  ["M9", 352.96, 19.0], ["M9", 352.96, 23.0], ["M9", 352.96, 27.0], ["M9", 352.96, 31.0],
-  ["M9", 352.96, 119.0], ["M9", 352.96, 123.0], ["M9", 352.96, 127.0], ["M9", 352.96, 131.0],
-  ["M9", 352.96, 219.0], ["M9", 352.96, 223.0], ["M9", 352.96, 227.0], ["M9", 352.96, 231.0],
-  ["M9", 396.16, 69.0], ["M9", 396.16, 73.0], ["M9", 396.16, 77.0], ["M9", 396.16, 81.0],
-  ["M9", 396.16, 169.0], ["M9", 396.16, 173.0], ["M9", 396.16, 177.0], ["M9", 396.16, 181.0],
-  ["M9", 439.36, 19.0], ["M9", 439.36, 23.0], ["M9", 439.36, 27.0], ["M9", 439.36, 31.0],
-  ["M9", 439.36, 119.0], ["M9", 439.36, 123.0], ["M9", 439.36, 127.0], ["M9", 439.36, 131.0],
-  ["M9", 439.36, 219.0], ["M9", 439.36, 223.0], ["M9", 439.36, 227.0], ["M9", 439.36, 231.0],
-  ["M9", 482.56, 69.0], ["M9", 482.56, 73.0], ["M9", 482.56, 77.0], ["M9", 482.56, 81.0],
-  ["M9", 482.56, 169.0], ["M9", 482.56, 173.0], ["M9", 482.56, 177.0], ["M9", 482.56, 181.0],
-]
-sources.VSS = [
-  ["M9", 4.16, 69.0], ["M9", 4.16, 73.0], ["M9", 4.16, 77.0], ["M9", 4.16, 81.0],
-  ["M9", 4.16, 169.0], ["M9", 4.16, 173.0], ["M9", 4.16, 177.0], ["M9", 4.16, 181.0],
-  ["M9", 47.36, 19.0], ["M9", 47.36, 23.0], ["M9", 47.36, 27.0], ["M9", 47.36, 31.0],
-  ["M9", 47.36, 119.0], ["M9", 47.36, 123.0], ["M9", 47.36, 127.0], ["M9", 47.36, 131.0],
-  ["M9", 47.36, 219.0], ["M9", 47.36, 223.0], ["M9", 47.36, 227.0], ["M9", 47.36, 231.0],
-  ["M9", 90.56, 69.0], ["M9", 90.56, 73.0], ["M9", 90.56, 77.0], ["M9", 90.56, 81.0],
-  ["M9", 90.56, 169.0], ["M9", 90.56, 173.0], ["M9", 90.56, 177.0], ["M9", 90.56, 181.0],
-  ["M9", 133.76, 19.0], ["M9", 133.76, 23.0], ["M9", 133.76, 27.0], ["M9", 133.76, 31.0],
-  ["M9", 133.76, 119.0], ["M9", 133.76, 123.0], ["M9", 133.76, 127.0], ["M9", 133.76, 131.0],
-  ["M9", 133.76, 219.0], ["M9", 133.76, 223.0], ["M9", 133.76, 227.0], ["M9", 133.76, 231.0],
-  ["M9", 176.96, 69.0], ["M9", 176.96, 73.0], ["M9", 176.96, 77.0], ["M9", 176.96, 81.0],
-  ["M9", 176.96, 169.0], ["M9", 176.96, 173.0], ["M9", 176.96, 177.0], ["M9", 176.96, 181.0],
-  ["M9", 220.16, 19.0], ["M9", 220.16, 23.0], ["M9", 220.16, 27.0], ["M9", 220.16, 31.0],
-  ["M9", 220.16, 119.0], ["M9", 220.16, 123.0], ["M9", 220.16, 127.0], ["M9", 220.16, 131.0],
-  ["M9", 220.16, 219.0], ["M9", 220.16, 223.0], ["M9", 220.16, 227.0], ["M9", 220.16, 231.0],
-  ["M9", 263.36, 69.0], ["M9", 263.36, 73.0], ["M9", 263.36, 77.0], ["M9", 263.36, 81.0],
-  ["M9", 263.36, 169.0], ["M9", 263.36, 173.0], ["M9", 263.36, 177.0], ["M9", 263.36, 181.0],
-  ["M9", 306.56, 19.0], ["M9", 306.56, 23.0], ["M9", 306.56, 27.0], ["M9", 306.56, 31.0],
-  ["M9", 306.56, 119.0], ["M9", 306.56, 123.0], ["M9", 306.56, 127.0], ["M9", 306.56, 131.0],
-  ["M9", 306.56, 219.0], ["M9", 306.56, 223.0], ["M9", 306.56, 227.0], ["M9", 306.56, 231.0],
-  ["M9", 349.76, 69.0], ["M9", 349.76, 73.0], ["M9", 349.76, 77.0], ["M9", 349.76, 81.0],
-  ["M9", 349.76, 169.0], ["M9", 349.76, 173.0], ["M9", 349.76, 177.0], ["M9", 349.76, 181.0],
-  ["M9", 392.96, 19.0], ["M9", 392.96, 23.0], ["M9", 392.96, 27.0], ["M9", 392.96, 31.0],
-  ["M9", 392.96, 119.0], ["M9", 392.96, 123.0], ["M9", 392.96, 127.0], ["M9", 392.96, 131.0],
-  ["M9", 392.96, 219.0], ["M9", 392.96, 223.0], ["M9", 392.96, 227.0], ["M9", 392.96, 231.0],
-  ["M9", 436.16, 69.0], ["M9", 436.16, 73.0], ["M9", 436.16, 77.0], ["M9", 436.16, 81.0],
-  ["M9", 436.16, 169.0], ["M9", 436.16, 173.0], ["M9", 436.16, 177.0], ["M9", 436.16, 181.0],
-  ["M9", 479.36, 19.0], ["M9", 479.36, 23.0], ["M9", 479.36, 27.0], ["M9", 479.36, 31.0],
-  ["M9", 479.36, 119.0], ["M9", 479.36, 123.0], ["M9", 479.36, 127.0], ["M9", 479.36, 131.0],
-  ["M9", 479.36, 219.0], ["M9", 479.36, 223.0], ["M9", 479.36, 227.0], ["M9", 479.36, 231.0],
-]
-
-[[retimed]]
-registers = ["u_sorter.*"]
-reason = "synthesis merges the sorter's equal bin counts and constant bits from reset on, so the register comparison finds no partner for them; the equivalence checker proves the RTL equal to the synthesized netlist with registers matched freely (make equiv-top), and that netlist equal to the routed one register by register"
-
-# The change is made in metal on the base layers of release 1.2, rebuilt and checked against its GDS
-# checksum by make before the patch runs.
-[frozen]
-start = "build/orbg_top/final.def"
-keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9"]
-
-[[fault]]
-name = "spares_taken"
-build = "printf '%s\\n' 'spare_*_nor2_*' 'spare_*_aoi22_*' 'spare_*_oai22_*' > build/orbg_top/spares_used.txt"
-command = "make LEVEL=orbg_top ECO_STAGE= eco-trial"
-says = "no free spare for nor2"
-needs = ["build/orbg_top/9_final.odb", "build/orbg_top/9_final_spares.csv", "build/orbg_tile/orbg_tile.lef", "build/orbg_tile/orbg_tile_slow.lib", "build/orbg_tile/orbg_tile_fast.lib"]
