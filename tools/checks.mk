@@ -16,8 +16,8 @@ tools-installed:
 shift-tile shift-top: shift-%:
 	$(MAKE) LEVEL=orbg_$* shift
 
-reset-xcheck: $(if $(filter orbg_top,$(ECO_STAGE)),eco-src)
-	FLOW_HOME=$(FLOW_HOME) DESIGN_JSON=$(DESIGN_JSON_orbg_top) scripts/reset_xcheck.sh
+reset-xcheck:
+	FLOW_HOME=$(FLOW_HOME) DESIGN_JSON=designs/orbg_top.json scripts/reset_xcheck.sh
 
 # functional-mode scan paths of the top, flat across the tiles, for the multicycle paths of its SDC
 SCAN_PATHS_DIR := $(BUILD)/scanpaths
