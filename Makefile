@@ -6,7 +6,8 @@ include tools/tools.mk
 include flow/platform.mk
 
 # the layout of each level that the project's checks read, and the sign-off run of each
-# ECO_STAGE names the levels whose metal-only change is made, and then stands for them.
+# ECO_STAGE names the levels whose metal-only change is made, from the patch file that ECO_PATCH names,
+# and then stands for them.
 ECO_STAGE ?=
 LAYOUT_DIR_orbg_tile = $(BUILD)/$(if $(filter orbg_tile,$(ECO_STAGE)),eco/)orbg_tile
 LAYOUT_DIR_orbg_top = $(BUILD)/$(if $(filter orbg_top,$(ECO_STAGE)),eco/)orbg_top
@@ -122,6 +123,26 @@ clocks-stability: top
 	  $(MAKE) BUILD=$(BUILD)/density_$$density ECO_STAGE= clocks-top-slow || exit 1; \
 	done
 	python3 scripts/compare_insertion.py $(foreach density,$(STABILITY_DENSITIES),$(BUILD)/density_$(density)/clocks/top_slow.txt) 10
+
+# the stand-in patch as a metal-only change of the routed top, in a build folder of its own
+# The routed top and the tile's views are copied in, so that the trial writes nothing to the build. The
+# stand-in keeps the function, so the patched layout must equal the copy's netlist and keep M5 and above
+# and every placement.
+ECO_TRIAL_BUILD ?= $(BUILD)/eco_standin
+ECO_STANDIN := tests/cases/eco_standin.txt
+ECO_STANDIN_BASE := 9_final.odb 9_final_spares.csv final.def 1_synth.v
+ECO_STANDIN_VIEWS := orbg_tile.lef orbg_tile_slow.lib orbg_tile_typical.lib orbg_tile_fast.lib final.gds
+
+.PHONY: eco-standin
+eco-standin:
+	mkdir -p $(ECO_TRIAL_BUILD)/orbg_top $(ECO_TRIAL_BUILD)/orbg_tile
+	rm -rf $(ECO_TRIAL_BUILD)/eco
+	cp $(addprefix $(BUILD)/orbg_top/,$(ECO_STANDIN_BASE)) $(ECO_TRIAL_BUILD)/orbg_top
+	cp $(addprefix $(BUILD)/orbg_tile/,$(ECO_STANDIN_VIEWS)) $(ECO_TRIAL_BUILD)/orbg_tile
+	$(MAKE) BUILD=$(ECO_TRIAL_BUILD) LEVEL=orbg_top ECO_STAGE=orbg_top ECO_PATCH=$(ECO_STANDIN) final
+	cp $(ECO_TRIAL_BUILD)/eco/orbg_top/9_final.def $(ECO_TRIAL_BUILD)/eco/orbg_top/final.def
+	signoff run tests/cases/eco_standin.toml -D trial=$(ECO_TRIAL_BUILD) --only frozen,equiv -j 4 \
+	  --out $(ECO_TRIAL_BUILD)/signoff_trial
 
 # one rule a stage, since a pattern rule with several targets would count them all made by its first
 LEVEL_TARGETS := synth floorplan scan pdn place cts grt route eco final gds views image check paths early
@@ -366,9 +387,9 @@ paths: $(CHECK_DB)
 	INPUT_DB=$(CHECK_DB) $(RUN_PNR) -log $(DIR)/paths.log scripts/report_paths.tcl > /dev/null
 	@cat $(DIR)/paths.txt
 
-# trial of the metal-only change on the routed layout's spares, with placement parasitics
-ECO_MAP_SETTINGS = ECO_CAP_FIELD='$(ECO_CAP_FIELD)' ECO_CAP_REGISTER='$(ECO_CAP_REGISTER)' ECO_CAP_LSB=$(ECO_CAP_LSB) ECO_CAP_WIDTH=$(ECO_CAP_WIDTH) \
-  ECO_CAP_LIMIT=$(ECO_CAP_LIMIT) ECO_REACH=$(ECO_REACH) ECO_USED='$(ECO_USED)' ECO_SPARES=$(BASE_DIR)/9_final_spares.csv
+# trial of a metal-only change on the routed layout's spares, with placement parasitics
+# ECO_PATCH names the change's patch file, whose gates the map puts on the nearest free spares.
+ECO_MAP_SETTINGS = ECO_PATCH='$(ECO_PATCH)' ECO_REACH=$(ECO_REACH) ECO_USED='$(ECO_USED)' ECO_SPARES=$(BASE_DIR)/9_final_spares.csv
 ECO_TRIAL_DIR ?= $(BASE_DIR)/eco_trial
 # spares that an earlier change has taken, by pattern, as the file in the build folder lists them
 ECO_USED ?= $(shell cat $(BASE_DIR)/spares_used.txt 2> /dev/null)
@@ -377,33 +398,45 @@ ECO_USED ?= $(shell cat $(BASE_DIR)/spares_used.txt 2> /dev/null)
 # needs only the files that it reads.
 .PHONY: eco-trial
 eco-trial:
+	@test -n "$(ECO_PATCH)" || { echo "eco-trial: ECO_PATCH names no patch file"; exit 1; }
 	@test -f $(BASE_DIR)/9_final.odb -a -f $(BASE_DIR)/9_final_spares.csv || { echo "eco-trial: $(LEVEL) is not routed"; exit 1; }
 	@mkdir -p $(ECO_TRIAL_DIR)
 	INPUT_DB=$(BASE_DIR)/9_final.odb ECO_MODE=trial ECO_DIR=$(ECO_TRIAL_DIR) $(ECO_MAP_SETTINGS) \
 	  $(RUN_PNR_ROUTE) -log $(ECO_TRIAL_DIR)/eco_map.log flow/metal_eco.tcl > /dev/null \
-	  || { grep '^eco_map: FAIL' $(ECO_TRIAL_DIR)/eco_map.log || tail -n 5 $(ECO_TRIAL_DIR)/eco_map.log; exit 1; }
+	  || { grep -E '^eco_(map|timing): FAIL' $(ECO_TRIAL_DIR)/eco_map.log || tail -n 5 $(ECO_TRIAL_DIR)/eco_map.log; exit 1; }
 	@cat $(ECO_TRIAL_DIR)/eco_map.txt
 
-# metal-only change of release 1.2.1 on the rebuilt base
-# The base's GDS must equal the signed-off release 1.2 before the patch runs. The map changes only
-# connectivity. The changed nets are routed on M2 to M4 in a session of their own, with every other
-# wire held and the changed nets' upper shapes kept, and their wiring is spliced into the patched DEF.
-ECO_BASE_SUMS := eco/base.sha256
-ECO_ROUTE_LAYER := M4
+# patch of release 1.2.1's cap change, written from a routed base by the change's own queries
+ECO_CAP_PATCH ?= $(BASE_DIR)/eco_cap_patch.txt
 
-.PHONY: eco-base
-eco-base:
-	cd $(BUILD) && sha256sum --check --strict $(abspath $(ECO_BASE_SUMS))
+.PHONY: eco-cap-patch
+eco-cap-patch:
+	@test -n "$(ECO_CAP_FIELD)" || { echo "eco-cap-patch: $(LEVEL) has no cap field"; exit 1; }
+	@test -f $(BASE_DIR)/9_final.odb || { echo "eco-cap-patch: $(LEVEL) is not routed"; exit 1; }
+	INPUT_DB=$(BASE_DIR)/9_final.odb ECO_PATCH_OUT=$(ECO_CAP_PATCH) ECO_CAP_FIELD='$(ECO_CAP_FIELD)' \
+	  ECO_CAP_REGISTER='$(ECO_CAP_REGISTER)' ECO_CAP_LSB=$(ECO_CAP_LSB) ECO_CAP_WIDTH=$(ECO_CAP_WIDTH) ECO_CAP_LIMIT=$(ECO_CAP_LIMIT) \
+	  $(RUN_PNR) -log $(basename $(ECO_CAP_PATCH)).log flow/eco_cap_patch.tcl > /dev/null \
+	  || { grep '^eco_cap_patch: FAIL' $(basename $(ECO_CAP_PATCH)).log || tail -n 5 $(basename $(ECO_CAP_PATCH)).log; exit 1; }
+	@grep '^eco_cap_patch:' $(basename $(ECO_CAP_PATCH)).log
+
+# metal-only change on the routed base
+# The map changes only connectivity. The changed nets are routed on M2 to M4 in a session of their own,
+# with every other wire held and the changed nets' upper shapes kept, and their wiring is spliced into
+# the patched DEF. ECO_BASE_SUMS may name checksums of the signed-off base, which a base rebuilt for
+# the change must then match before the patch runs.
+ECO_BASE_SUMS ?=
+ECO_ROUTE_LAYER := M4
 
 ifneq ($(ECO_LEVEL),)
 $(DIR)/eco.inputs: $(BASE_DIR)/9_final.odb FORCE
-	$(call stamp,$< $(BASE_DIR)/9_final_spares.csv $(ECO_BASE_SUMS) flow/metal_eco.tcl flow/eco_route.tcl \
+	@test -n "$(ECO_PATCH)" || { echo "$(LEVEL): ECO_STAGE names it, and ECO_PATCH names no patch file"; exit 1; }
+	$(call stamp,$< $(BASE_DIR)/9_final_spares.csv $(ECO_PATCH) $(ECO_BASE_SUMS) flow/metal_eco.tcl flow/eco_route.tcl \
 	  scripts/splice_def.py flow/eco_final.tcl flow/eco_check.tcl flow/eco_timing.tcl $(CORNER_INPUTS),$(CORNER_SETTINGS) \
-	  ECO_CAP_FIELD ECO_CAP_REGISTER ECO_CAP_LSB ECO_CAP_WIDTH ECO_CAP_LIMIT ECO_REACH ECO_USED ECO_ROUTE_LAYER)
+	  ECO_PATCH ECO_REACH ECO_USED ECO_ROUTE_LAYER ECO_BASE_SUMS)
 
 $(DIR)/eco.done: $(DIR)/eco.inputs
 	rm -f $@ $(DIR)/9_final.odb $(DIR)/9_final.def $(DIR)/9_final.v
-	$(MAKE) LEVEL=$(LEVEL) eco-base
+	$(if $(ECO_BASE_SUMS),cd $(BUILD) && sha256sum --check --strict $(abspath $(ECO_BASE_SUMS)))
 	INPUT_DB=$(BASE_DIR)/9_final.odb ECO_MODE=patch ECO_DIR=$(DIR) $(ECO_MAP_SETTINGS) \
 	  $(RUN_PNR_ROUTE) -log $(DIR)/eco_map.log flow/metal_eco.tcl > /dev/null \
 	  || { grep '^eco_map: FAIL' $(DIR)/eco_map.log || tail -n 5 $(DIR)/eco_map.log; exit 1; }

@@ -20,102 +20,105 @@ proc note {message} {
   puts $::report $message
 }
 
-# cell functions as Tcl expressions over their pins
-proc function_of {master pin} {
-  global functions
-  set key $master/$pin
-  if {![info exists functions($key)]} {
-    set pins [get_lib_pins */$master/$pin]
-    if {![llength $pins]} {
-      fail "no library pin $key"
-    }
-    set text [get_property [lindex $pins 0] function]
-    if {$text eq ""} {
-      set functions($key) ""
-    } else {
-      set text [regsub -all {[A-Za-z_][A-Za-z0-9_]*} $text {$in(&)}]
-      set functions($key) [string map {* && + ||} $text]
-    }
-  }
-  return $functions($key)
+# gate functions over the inputs a to d, and the spare kinds that make each
+set arity {inv 1 buf 1 buf4 1 nand2 2 nor2 2 xor2 2 aoi22 4 oai22 4 tiehigh 0 tielow 0}
+set truth {
+  inv   {!$a}
+  buf   {$a}
+  buf4  {$a}
+  nand2 {!($a && $b)}
+  nor2  {!($a || $b)}
+  xor2  {$a != $b}
+  aoi22 {!(($a && $b) || ($c && $d))}
+  oai22 {!(($a || $b) && ($c || $d))}
+}
+set recipes {
+  inv   {{inv {A a}} {nand2 {A a B high}} {nor2 {A a B low}}}
+  buf   {{buf {A a}} {buf4 {A a}}}
+  buf4  {{buf4 {A a}} {buf {A a}}}
+  nand2 {{nand2 {A a B b}} {aoi22 {A1 a A2 b B1 low B2 low}} {oai22 {A1 a A2 low B1 b B2 low}}}
+  nor2  {{nor2 {A a B b}} {aoi22 {A1 a B1 b A2 high B2 high}} {oai22 {A1 a A2 b B1 high B2 high}}}
+  xor2  {{xor2 {A a B b}}}
+  aoi22 {{aoi22 {A1 a A2 b B1 c B2 d}}}
+  oai22 {{oai22 {A1 a A2 b B1 c B2 d}}}
 }
 
-proc driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
+# names and patterns
+# The layout escapes the brackets of a bit select, so names are compared without backslashes, and
+# only * and ? are wildcards.
+proc plain {name} {
+  string map {\\ {}} $name
+}
+
+proc glob_of {pattern} {
+  string map {[ \\[ ] \\]} [plain $pattern]
+}
+
+proc wild {text} {
+  regexp {[*?]} $text
+}
+
+proc find_insts {pattern} {
+  global block
+  if {![wild $pattern]} {
+    set inst [$block findInst $pattern]
+    if {$inst ne "NULL"} {
+      return [list $inst]
     }
   }
-  return ""
-}
-
-proc is_register {inst} {
-  return [[$inst getMaster] isSequential]
-}
-
-# registers and ports on which a net depends, through combinational cells
-proc support {net} {
-  global supports
-  set key [$net getName]
-  if {[info exists supports($key)]} {
-    return $supports($key)
+  if {![info exists ::inst_names]} {
+    set ::inst_names {}
+    foreach inst [$block getInsts] {
+      lappend ::inst_names [plain [$inst getName]] $inst
+    }
   }
+  set glob [glob_of $pattern]
   set found {}
-  set source [driver $net]
-  if {$source eq ""} {
-    foreach bterm [$net getBTerms] {
-      lappend found port:[$bterm getName]
-    }
-  } elseif {[is_register [$source getInst]]} {
-    lappend found [[$source getInst] getName]
-  } else {
-    foreach iterm [[$source getInst] getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-      lappend found {*}[support [$iterm getNet]]
+  foreach {name inst} $::inst_names {
+    if {[string match $glob $name]} {
+      lappend found $inst
     }
   }
-  set supports($key) [lsort -unique $found]
-  return $supports($key)
+  return $found
 }
 
-# value of a net for register values given as an array, output polarity of the registers included
-proc value {net values_name} {
-  upvar $values_name values
-  set source [driver $net]
-  if {$source eq ""} {
-    return 0
+proc find_nets {pattern} {
+  global block
+  if {![wild $pattern]} {
+    set net [$block findNet $pattern]
+    if {$net ne "NULL"} {
+      return [list $net]
+    }
   }
-  set inst [$source getInst]
-  set pin [[$source getMTerm] getName]
-  if {[is_register $inst]} {
-    set state $values([$inst getName])
-    return [expr {$pin eq "QN" ? !$state : $state}]
+  set glob [glob_of $pattern]
+  set found {}
+  foreach net [$block getNets] {
+    if {[string match $glob [plain [$net getName]]]} {
+      lappend found $net
+    }
   }
-  set master [[$inst getMaster] getName]
-  set text [function_of $master $pin]
-  if {$text eq ""} {
-    fail "$master/$pin has no function"
-  }
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set name [[$iterm getMTerm] getName]
-    set in($name) [value [$iterm getNet] values]
-  }
-  return [expr $text]
+  return $found
 }
 
-# combinational cells behind a pin, up to registers and ports
-proc cone {net cells_name} {
-  upvar $cells_name cells
-  set source [driver $net]
-  if {$source eq ""} return
-  set inst [$source getInst]
-  if {[is_register $inst] || [info exists cells([$inst getName])]} return
-  set cells([$inst getName]) $inst
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    cone [$iterm getNet] cells
+proc find_pins {pattern} {
+  set split [string last / $pattern]
+  if {$split < 1} {
+    return {}
   }
+  set pin_glob [glob_of [string range $pattern [expr {$split + 1}] end]]
+  set found {}
+  foreach inst [find_insts [string range $pattern 0 [expr {$split - 1}]]] {
+    foreach iterm [$inst getITerms] {
+      if {[string match $pin_glob [[$iterm getMTerm] getName]]} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
 proc location {iterm} {
@@ -123,183 +126,204 @@ proc location {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# header cap field and cap register
-set width $::env(ECO_CAP_WIDTH)
-set limit $::env(ECO_CAP_LIMIT)
-# the layout escapes the brackets of a bit select
-set index_pattern {\\?\[(\d+)\\?\]}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[regexp "^[string map {. \\.} $::env(ECO_CAP_FIELD)]$index_pattern" $name -> bit]} {
-    set field_bit [expr {$bit - $::env(ECO_CAP_LSB)}]
-    if {$field_bit >= 0 && $field_bit < $width} {
-      set field($field_bit) $inst
-    }
-  }
-  if {[regexp "^[string map {. \\.} $::env(ECO_CAP_REGISTER)]$index_pattern" $name -> bit]} {
-    set register($bit) $inst
-  }
+# patch file, one gate a line
+set patch_file $::env(ECO_PATCH)
+if {![file readable $patch_file]} {
+  fail "no patch file $patch_file"
 }
-for {set bit 0} {$bit < $width} {incr bit} {
-  if {![info exists field($bit)] || ![info exists register($bit)]} {
-    fail "cap bit $bit has no header register or no cap register"
-  }
-}
-set field_names [lmap bit [lsort -integer [array names field]] {$field($bit) getName}]
-note "header cap field: [$field(0) getName] to [$field([expr {$width - 1}]) getName]"
-note "cap register: [$register(0) getName] to [$register([expr {$width - 1}]) getName]"
-
-# each register's next-state cone, and the part that every bit shares (the accept term and the reset)
-for {set bit 0} {$bit < $width} {incr bit} {
-  array unset cells_$bit
-  set input [$register($bit) findITerm D]
-  cone [$input getNet] cells_$bit
-  set members($bit) [array names cells_$bit]
-}
-set shared $members(0)
-for {set bit 1} {$bit < $width} {incr bit} {
-  set shared [lmap name $shared {expr {$name in $members($bit) ? $name : [continue]}}]
-}
-note "next-state cones: [llength $members(0)] cells for bit 0, [llength $shared] shared by every bit"
-
-# the limit as the accept term sees it
-# A net of the shared cone that depends on the cap field alone and reads cap <= limit (or its
-# complement) is the limit test. Where it enters the rest of the term, it is tied true, so that every
-# nonzero cap is taken.
-proc field_value {cap} {
-  global field width
-  for {set bit 0} {$bit < $width} {incr bit} {
-    set values([$field($bit) getName]) [expr {($cap >> $bit) & 1}]
-  }
-  return [array get values]
-}
-proc within_field {net} {
-  global field_names
-  set names [support $net]
-  if {![llength $names]} {
-    return 0
-  }
-  foreach name $names {
-    if {$name ni $field_names} {
-      return 0
-    }
-  }
-  return 1
-}
-proc reads_limit {net} {
-  global limit width
-  set sense ""
-  for {set cap 0} {$cap < (1 << $width)} {incr cap} {
-    array set values [field_value $cap]
-    set bit [value $net values]
-    set test [expr {$cap <= $limit ? $bit : !$bit}]
-    if {$sense eq ""} {
-      set sense $test
-    } elseif {$test != $sense} {
-      return ""
-    }
-  }
-  return [expr {$sense ? "low_or_equal" : "above"}]
-}
-
-set limit_pins {}
-foreach name $shared {
-  set inst [$block findInst $name]
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set output [$iterm getNet]
-  }
-  if {[within_field $output]} continue
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set net [$iterm getNet]
-    if {![within_field $net]} continue
-    set sense [reads_limit $net]
-    if {$sense ne ""} {
-      lappend limit_pins [list $iterm $net $sense]
-    }
-  }
-}
-if {![llength $limit_pins]} {
-  fail "no net of the accept term reads the cap limit alone"
-}
-foreach entry $limit_pins {
-  lassign $entry iterm net sense
-  note "limit test: [$net getName] ($sense) into [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-# data pins: where a header bit enters its own register's cone and no other
-# Above the limit a bit takes the limit's value, which for a bit that the limit has at 1 is already
-# the cap's own, since every cap above the limit has that bit set.
-set data_pins {}
-for {set bit 0} {$bit < $width} {incr bit} {
-  if {($limit >> $bit) & 1} {
-    for {set cap [expr {$limit + 1}]} {$cap < (1 << $width)} {incr cap} {
-      if {!(($cap >> $bit) & 1)} {
-        fail "bit $bit of a cap above the limit can be 0"
-      }
-    }
+set problems {}
+set order {}
+set number 0
+set handle [open $patch_file]
+while {[gets $handle line] >= 0} {
+  incr number
+  set words [regexp -all -inline {\S+} [regsub {#.*$} $line {}]]
+  if {![llength $words]} continue
+  set where "line $number"
+  lassign $words name function
+  if {![regexp {^[A-Za-z][A-Za-z0-9_]*$} $name]} {
+    lappend problems "$where: '$name' is no gate name"
     continue
   }
-  set name_of_bit [$field($bit) getName]
-  set found {}
-  foreach name $members($bit) {
-    if {$name in $shared} continue
-    set inst [$block findInst $name]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set output [$iterm getNet]
+  if {![dict exists $arity $function]} {
+    lappend problems "$where: $name has no known function '$function'"
+    continue
+  }
+  if {$name in $order} {
+    lappend problems "$where: gate $name is given twice"
+    continue
+  }
+  set gate [dict create function $function inputs {} drives {} near {} line $number]
+  set part inputs
+  foreach word [lrange $words 2 end] {
+    if {$word in {drives near}} {
+      set part $word
+    } else {
+      dict lappend gate $part $word
+    }
+  }
+  set count [llength [dict get $gate inputs]]
+  if {$count != [dict get $arity $function]} {
+    set wanted [dict get $arity $function]
+    lappend problems "$where: $function $name takes $wanted [expr {$wanted == 1 ? "input" : "inputs"}], not $count"
+  }
+  lappend order $name
+  dict set gates $name $gate
+}
+close $handle
+if {![llength $order] && ![llength $problems]} {
+  fail "$patch_file holds no gate"
+}
+
+# every name found in the layout
+# Input nets are read before any pin moves, so a gate may take the net that it later drives.
+set driven {}
+foreach name $order {
+  set gate [dict get $gates $name]
+  set where "line [dict get $gate line]"
+  set nets {}
+  foreach input [dict get $gate inputs] {
+    if {$input in {high low}} {
+      lappend nets $input
+      continue
+    }
+    if {![regexp {^(net|pin|gate):(.+)$} $input -> kind target]} {
+      lappend problems "$where: input '$input' of $name is none of net:, pin:, gate:, high or low"
+      continue
+    }
+    switch $kind {
+      net {
+        set found [find_nets $target]
+        if {[llength $found] != 1} {
+          lappend problems "$where: net $target matches [llength $found] nets"
+          continue
+        }
+        lappend nets [lindex $found 0]
+      }
+      pin {
+        set found [find_pins $target]
+        if {[llength $found] != 1} {
+          lappend problems "$where: pin $target matches [llength $found] pins"
+          continue
+        }
+        set net [[lindex $found 0] getNet]
+        if {$net eq "NULL"} {
+          lappend problems "$where: pin $target is on no net"
+          continue
+        }
+        lappend nets $net
+      }
+      gate {
+        set index [lsearch -exact $order $target]
+        if {$index < 0 || $index >= [lsearch -exact $order $name]} {
+          lappend problems "$where: gate $target is not given before $name"
+          continue
+        }
+        if {[string match tie* [dict get $gates $target function]]} {
+          lappend problems "$where: $name takes tie gate $target, where high or low is meant"
+          continue
+        }
+        lappend nets gate:$target
+        dict set gates $target used 1
       }
     }
-    if {[support $output] eq [list $name_of_bit]} continue
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set net [$iterm getNet]
-      if {[support $net] ne [list $name_of_bit]} continue
-      array set values [field_value [expr {1 << $bit}]]
-      lappend found [list $iterm $net [value $net values]]
+  }
+  foreach net $nets {
+    if {$net in {high low} || [string match gate:* $net]} continue
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      lappend problems "$where: $name takes [$net getName], a supply or special net"
     }
   }
-  if {[llength $found] != 1} {
-    fail "cap bit $bit enters its register's cone at [llength $found] pins"
+  dict set gates $name nets $nets
+  set loads {}
+  foreach pattern [dict get $gate drives] {
+    set found [find_pins $pattern]
+    if {![llength $found]} {
+      lappend problems "$where: pin $pattern of $name is not in the layout"
+    }
+    foreach iterm $found {
+      if {![$iterm isInputSignal]} {
+        lappend problems "$where: $name would drive [pin_name $iterm], which is no signal input"
+      } elseif {[dict exists $driven [pin_name $iterm]]} {
+        lappend problems "$where: [pin_name $iterm] is driven by [dict get $driven [pin_name $iterm]] and $name"
+      } else {
+        dict set driven [pin_name $iterm] $name
+        lappend loads $iterm
+      }
+    }
   }
-  lappend data_pins [list $bit {*}[lindex $found 0]]
+  dict set gates $name loads $loads
+  set near {}
+  foreach pattern [dict get $gate near] {
+    set found [find_pins $pattern]
+    if {![llength $found]} {
+      lappend problems "$where: pin $pattern near $name is not in the layout"
+    }
+    lappend near {*}$found
+  }
+  dict set gates $name near_pins $near
+  if {![string match tie* [dict get $gate function]] && [$block findNet eco_$name] ne "NULL"} {
+    lappend problems "$where: the layout has a net eco_$name already"
+  }
+}
+foreach name $order {
+  if {![llength [dict get $gates $name loads]] && ![dict exists $gates $name used]} {
+    lappend problems "line [dict get $gates $name line]: $name drives no pin and no gate"
+  }
+}
+if {[llength $problems]} {
+  fail "[llength $problems] [expr {[llength $problems] == 1 ? "problem" : "problems"}] in $patch_file: [join [lrange $problems 0 9] {; }]"
+}
+note "patch: $patch_file, [llength $order] gates, [dict size $driven] pins driven"
+
+# place targets, from the last gate back
+# A gate aims at the mean of its loads, pins and later gates alike, unless near names other pins.
+foreach name [lreverse $order] {
+  set points {}
+  if {[llength [dict get $gates $name near_pins]]} {
+    set points [lmap iterm [dict get $gates $name near_pins] {location $iterm}]
+  } else {
+    set points [lmap iterm [dict get $gates $name loads] {location $iterm}]
+    foreach other $order {
+      if {"gate:$name" in [dict get $gates $other nets]} {
+        lappend points [dict get $gates $other target]
+      }
+    }
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  dict set gates $name target [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 
-# the header bits' own outputs
-# Each header register drives its inverted value on QN, which the patch takes as the bit's complement.
-foreach entry $data_pins {
-  set bit [lindex $entry 0]
-  set pin [$field($bit) findITerm QN]
-  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
-    fail "[$field($bit) getName] has no QN net"
-  }
-  set complement($bit) [$pin getNet]
-}
-
-# free spares, nearest first
+# free spares
+# A spare is taken when ECO_USED names it, by pattern, or when its output already drives a net.
 set spares {}
-# ECO_USED names spares, by pattern, that an earlier change has taken
 set used [expr {[info exists ::env(ECO_USED)] ? $::env(ECO_USED) : ""}]
 set lines [split [string trim [read [open $::env(ECO_SPARES)]]] \n]
 foreach line [lrange $lines 1 end] {
   lassign [split $line ,] group name cell kind x y
   if {[llength [lmap pattern $used {expr {[string match $pattern $name] ? 1 : [continue]}}]]} continue
-  if {[$block findInst $name] eq "NULL"} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
     fail "spare $name is not in the layout"
+  }
+  if {$kind ni {tiehigh tielow}} {
+    set busy 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set busy 1
+      }
+    }
+    if {$busy} continue
   }
   dict set spares $name [list $group $kind [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
 }
-
-# a function and the spare kinds that make it, with the pins' nets or tie values
-set recipes {
-  nor2 {{nor2 {A a B b}} {aoi22 {A1 a B1 b A2 high B2 high}} {oai22 {A1 a A2 b B1 high B2 high}}}
-  inv  {{inv {A a}} {nand2 {A a B high}} {nor2 {A a B low}}}
-  buf4 {{buf4 {A a}} {buf {A a}}}
+if {![info exists ::env(ECO_REACH)] || ![string is double -strict $::env(ECO_REACH)]} {
+  fail "ECO_REACH gives no reach in um"
 }
 set reach [expr {$::env(ECO_REACH) * $dbu}]
 set changed {}
-set gates {}
+set placed {}
 
 # pin moves, with dont_touch lifted for the move only
 proc rewire {iterm net} {
@@ -329,8 +353,42 @@ proc rewire {iterm net} {
   }
 }
 
+# cell functions as Tcl expressions over their pins
+proc function_of {master pin} {
+  global functions
+  set key $master/$pin
+  if {![info exists functions($key)]} {
+    set pins [get_lib_pins */$master/$pin]
+    if {![llength $pins]} {
+      fail "no library pin $key"
+    }
+    set text [get_property [lindex $pins 0] function]
+    set text [regsub -all {[A-Za-z_][A-Za-z0-9_]*} $text {$in(&)}]
+    set functions($key) [string map {* && + || ^ !=} $text]
+  }
+  return $functions($key)
+}
+
+# the recipe against the cell's own function, for every input value
+proc recipe_holds {function master output pins} {
+  set text [function_of $master $output]
+  set count [dict get $::arity $function]
+  for {set value 0} {$value < (1 << $count)} {incr value} {
+    foreach letter {a b c d} bit {0 1 2 3} {
+      set $letter [expr {($value >> $bit) & 1}]
+    }
+    foreach {pin use} $pins {
+      set in($pin) [switch $use {high {expr 1} low {expr 0} default {set $use}}]
+    }
+    if {[catch {expr $text} got] || $got != [expr [dict get $::truth $function]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc take_spare {function target inputs output_name} {
-  global spares recipes reach block changed gates dbu
+  global spares recipes reach block gates placed dbu
   lassign $target target_x target_y
   foreach recipe [dict get $recipes $function] {
     lassign $recipe kind pins
@@ -351,76 +409,85 @@ proc take_spare {function target inputs output_name} {
   lassign $best name distance group
   set spares [dict remove $spares $name]
   set inst [$block findInst $name]
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output [[$iterm getMTerm] getName]
+    }
+  }
+  if {![recipe_holds $function [[$inst getMaster] getName] $output $pins]} {
+    fail "[[$inst getMaster] getName] wired as {$pins} does not make $function"
+  }
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
     rewire $iterm ""
   }
   foreach {pin use} $pins {
-    switch $use {
-      high - low { set net [$block findNet ${group}_$use] }
-      default { set net [dict get $inputs $use] }
+    if {$use ni {high low}} {
+      set use [dict get $inputs $use]
+    }
+    if {$use in {high low}} {
+      set net [$block findNet ${group}_$use]
+    } elseif {[string match gate:* $use]} {
+      set net [dict get $gates [string range $use 5 end] output]
+    } else {
+      set net $use
     }
     rewire [$inst findITerm $pin] $net
   }
-  set output [odb::dbNet_create $block $output_name]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      rewire $iterm $output
-    }
-  }
-  lappend gates [list $name [[$inst getMaster] getName] $function [expr {double($distance) / $dbu}] $output_name]
-  return $output
+  set net [odb::dbNet_create $block $output_name]
+  rewire [$inst findITerm $output] $net
+  lappend placed [list $name [[$inst getMaster] getName] $function [expr {double($distance) / $dbu}] $output_name]
+  return $net
 }
 
-# the limit test's complement, made beside the test and buffered at the middle of the data pins
-# An inverter of the spare size that drives every data bit's gate alone gave a slew of 270 ps at the
-# slow corner, in the trial on release 1.2.
-set xs [lmap entry $data_pins {lindex [location [lindex $entry 1]] 0}]
-set ys [lmap entry $data_pins {lindex [location [lindex $entry 1]] 1}]
-set middle [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-lassign [lindex $limit_pins 0] limit_iterm limit_net limit_sense
-if {$limit_sense eq "above"} {
-  set above_local $limit_net
-} else {
-  set above_local [take_spare inv [location [driver $limit_net]] [dict create a $limit_net] eco_cap_above_local]
-}
-set above [take_spare buf4 $middle [dict create a $above_local] eco_cap_above]
-
-# each data bit: the header bit, cleared above the limit
-foreach entry $data_pins {
-  lassign $entry bit iterm net polarity
-  set target [location $iterm]
-  set bit_net [take_spare nor2 $target [dict create a $complement($bit) b $above] eco_cap_bit$bit]
-  if {!$polarity} {
-    set bit_net [take_spare inv $target [dict create a $bit_net] eco_cap_bit${bit}_n]
-  }
-  rewire $iterm $bit_net
-}
-
-# the limit test tied true in the accept term, from the nearest group's tie cell
-foreach entry $limit_pins {
-  lassign $entry iterm net sense
-  lassign [location $iterm] x y
+# a tie gate takes the tie net of the nearest group
+proc take_tie {function target} {
+  global lines reach dbu block placed
+  lassign $target x y
   set best ""
   foreach line [lrange $lines 1 end] {
     lassign [split $line ,] group name cell kind spare_x spare_y
-    if {$kind ne "tiehigh"} continue
+    if {$kind ne $function} continue
     set distance [expr {abs(round($spare_x * $dbu) - $x) + abs(round($spare_y * $dbu) - $y)}]
     if {$best eq "" || $distance < [lindex $best 1]} {
       set best [list $group $distance]
     }
   }
   if {$best eq "" || [lindex $best 1] > $reach} {
-    fail "no tie cell within $::env(ECO_REACH) um of [[$iterm getInst] getName]"
+    fail "no $function cell within $::env(ECO_REACH) um of [format {%.1f %.1f} [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]"
   }
-  set tie [$block findNet [lindex $best 0]_[expr {$sense eq "low_or_equal" ? "high" : "low"}]]
-  rewire $iterm $tie
-  lappend gates [list [lindex $best 0]_tie [expr {$sense eq "low_or_equal" ? "1" : "0"}] tie [expr {double([lindex $best 1]) / $dbu}] [$tie getName]]
+  lassign $best group distance
+  set value [expr {$function eq "tiehigh" ? "high" : "low"}]
+  set net [$block findNet ${group}_$value]
+  lappend placed [list ${group}_tie [expr {$value eq "high" ? 1 : 0}] tie [expr {double($distance) / $dbu}] [$net getName]]
+  return $net
+}
+
+# the gates in the patch's order, each with its loads moved onto it
+foreach name $order {
+  set function [dict get $gates $name function]
+  set target [dict get $gates $name target]
+  if {[string match tie* $function]} {
+    set net [take_tie $function $target]
+  } else {
+    set inputs [dict create]
+    foreach letter {a b c d} net [dict get $gates $name nets] {
+      if {$net ne ""} {
+        dict set inputs $letter $net
+      }
+    }
+    set net [take_spare $function $target $inputs eco_$name]
+  }
+  dict set gates $name output $net
+  foreach iterm [dict get $gates $name loads] {
+    rewire $iterm $net
+  }
 }
 
 # report
 note "spares used:"
-foreach gate $gates {
+foreach gate $placed {
   lassign $gate name cell function distance net
   note [format "  %-28s %-22s %-5s %5.1f um from its load, drives %s" $name $cell $function $distance $net]
 }
@@ -431,13 +498,11 @@ foreach name [lsort [dict keys $changed]] {
 }
 close $changed_file
 set pins_file [open $out/eco_pins.txt w]
-foreach entry $data_pins {
-  lassign $entry bit iterm
-  puts $pins_file "[[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName] data"
-}
-foreach entry $limit_pins {
-  lassign $entry iterm
-  puts $pins_file "[[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName] tie"
+foreach name $order {
+  set kind [expr {[string match tie* [dict get $gates $name function]] ? "tie" : "data"}]
+  foreach iterm [dict get $gates $name loads] {
+    puts $pins_file "[[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName] $kind"
+  }
 }
 close $pins_file
 

@@ -107,12 +107,14 @@ IMAGE_WIDTH := 640
 GDS_FILES += $(TILE_VIEWS)/final.gds
 GDS_ALLOW_EMPTY := fakeram.*
 
-# metal-only change of release 1.2.1
-# The header's cap field is bits 27:16 of the ingress FIFO's head word, and a control packet with a
-# cap above the limit sets the limit. Spares are taken within the reach of the pin that they drive.
+# metal-only changes
+# A patch's gates are mapped onto spares within this reach of the pins that they drive.
+ECO_REACH := 30
+# The cap change of release 1.2.1, whose patch make eco-cap-patch writes from a routed base: the header's
+# cap field is bits 27:16 of the ingress FIFO's head word, and a control packet with a cap above the
+# limit sets the limit.
 ECO_CAP_FIELD := u_ingress.u_fifo.head_word_q
 ECO_CAP_LSB := 16
 ECO_CAP_REGISTER := u_config.cap_q
 ECO_CAP_WIDTH := 12
 ECO_CAP_LIMIT := 3072
-ECO_REACH := 30

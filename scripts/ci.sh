@@ -72,6 +72,7 @@ layout_lane() {
   sequence=0
   step flow_tile make tile
   step flow_top make top
+  step eco_standin make eco-standin ECO_TRIAL_BUILD=build/ci/eco_standin
 
   step early_tile signoff_run signoff/orbg_tile.toml --early build/orbg_tile/5_place.def --out build/ci/orbg_tile_early
   step early_top signoff_run signoff/orbg_top.toml --early build/orbg_top/5_place.def --out build/ci/orbg_top_early

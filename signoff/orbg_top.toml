@@ -204,3 +204,11 @@ build = "make -f Makefile -f tests/faults/faults.mk LEVEL=orbg_top missing-strap
 command = "make ir-split"
 says = "sources lie on no strap of VDD"
 needs = ["build/orbg_tile/9_final.odb", "build/orbg_top/9_final.odb", "build/orbg_tile/9_final.v", "build/orbg_top/9_final.v", "build/irsplit/orbg_tile_activity.saif", "build/irsplit/orbg_top_activity.saif"]
+
+# The stand-in patch on the routed top, with every spare that can make its nor2 taken.
+[[fault]]
+name = "spares_taken"
+build = "printf '%s\\n' 'spare_*_nor2_*' 'spare_*_aoi22_*' 'spare_*_oai22_*' > build/orbg_top/spares_used.txt"
+command = "make LEVEL=orbg_top eco-trial ECO_PATCH=tests/cases/eco_standin.txt"
+says = "no free spare for nor2"
+needs = ["build/orbg_top/9_final.odb", "build/orbg_top/9_final_spares.csv", "build/orbg_tile/orbg_tile.lef", "build/orbg_tile/orbg_tile_slow.lib", "build/orbg_tile/orbg_tile_fast.lib"]
