@@ -44,7 +44,8 @@ signoff: top
 	mkdir -p $(BUILD)/signoff && { signoff run signoff/$(SIGNOFF_NAME_orbg_top).toml -j 4 2>&1 \
 	  || echo "sign-off run of $(SIGNOFF_NAME_orbg_top)" >> $(SIGNOFF_FAILED); } | tee $(BUILD)/signoff/$(SIGNOFF_NAME_orbg_top).out
 	$(MAKE) -k check-tile check-top paths-tile paths-top shift-tile shift-top reset-xcheck flat clocks ir-split \
-	  scan-paths handoff || echo "project checks" >> $(SIGNOFF_FAILED)
+	  scan-paths handoff tile-power-inputs || echo "project checks" >> $(SIGNOFF_FAILED)
+	$(MAKE) tile-power-check tile-power-report || echo "tile power counted by the top" >> $(SIGNOFF_FAILED)
 	python3 scripts/check_route.py orbg_tile $(LAYOUT_DIR_orbg_tile) || echo "route check of orbg_tile" >> $(SIGNOFF_FAILED)
 	python3 scripts/check_route.py orbg_top $(LAYOUT_DIR_orbg_top) || echo "route check of orbg_top" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed:"; sed 's/^/  /' $(SIGNOFF_FAILED); exit 1; fi
@@ -144,6 +145,19 @@ eco-standin:
 	signoff run tests/cases/eco_standin.toml -D trial=$(ECO_TRIAL_BUILD) --only frozen,equiv -j 4 \
 	  --out $(ECO_TRIAL_BUILD)/signoff_trial
 
+# hold study of the top: the hold cells by the pin that their chain ends at, and the flow's hold slack
+# against the sign-off run's and flat timing's on the same endpoints, from which the hold margin is set
+HOLD_DIR := $(BUILD)/holdstudy
+HOLD_WINDOW := 30
+
+.PHONY: hold-study
+hold-study:
+	$(MAKE) LEVEL=orbg_top HOLD_DIR=$(HOLD_DIR) HOLD_WINDOW=$(HOLD_WINDOW) hold-study-flow
+	FLAT_HOLD_WINDOW=$(HOLD_WINDOW) $(MAKE) flat-fast
+	python3 scripts/hold_study.py $(HOLD_DIR)/flow_fast.tsv $(HOLD_DIR)/hold_cells.tsv \
+	  $(BUILD)/signoff/$(SIGNOFF_NAME_orbg_top)/timing/func/FF/sta.tsv $(BUILD)/flat/flat_fast_hold.tsv $(HOLD_WINDOW) \
+	  $(HOLD_DIR)/hold_study.rst
+
 # one rule a stage, since a pattern rule with several targets would count them all made by its first
 LEVEL_TARGETS := synth floorplan scan pdn place cts grt route eco final gds views image check paths early
 $(foreach target,$(LEVEL_TARGETS),$(eval $(target)-%: ; $$(MAKE) LEVEL=orbg_$$* $(target)))
@@ -182,7 +196,7 @@ export MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT ROUTE_ITERATIONS F
 export SYNTH_LIBS := $(SLOW_LIBS)
 export LIBS := $(SLOW_LIBS)
 
-.PHONY: synth floorplan scan pdn place cts grt route eco final gds views image check paths early
+.PHONY: synth floorplan scan pdn place cts grt route eco final gds views image check paths early hold-study-flow
 synth: $(DIR)/1_synth.v
 floorplan: $(DIR)/2_floorplan.odb
 scan: $(DIR)/3_scan.odb
@@ -387,6 +401,12 @@ paths: $(CHECK_DB)
 	INPUT_DB=$(CHECK_DB) $(RUN_PNR) -log $(DIR)/paths.log scripts/report_paths.tcl > /dev/null
 	@cat $(DIR)/paths.txt
 
+hold-study-flow: $(DIR)/9_final.odb
+	@mkdir -p $(HOLD_DIR)
+	INPUT_DB=$< HOLD_DIR=$(HOLD_DIR) HOLD_WINDOW=$(HOLD_WINDOW) $(RUN_PNR) -log $(HOLD_DIR)/flow.log scripts/hold_study.tcl \
+	  > /dev/null || { tail -n 5 $(HOLD_DIR)/flow.log; exit 1; }
+	@grep '^hold_study:' $(HOLD_DIR)/flow.log
+
 # trial of a metal-only change on the routed layout's spares, with placement parasitics
 # ECO_PATCH names the change's patch file, whose gates the map puts on the nearest free spares.
 ECO_MAP_SETTINGS = ECO_PATCH='$(ECO_PATCH)' ECO_REACH=$(ECO_REACH) ECO_USED='$(ECO_USED)' ECO_SPARES=$(BASE_DIR)/9_final_spares.csv
@@ -465,3 +485,80 @@ endif
 include tools/equiv.mk
 include tools/checks.mk
 include tools/flat.mk
+
+# tile power under the top's workload, counted by the top's sign-off
+# The generated file takes the name of the top's sign-off configuration, so that it always describes the
+# layout which that configuration signs off (orbg_top.tile_power.toml with ECO_STAGE empty).
+
+ifndef LEVEL
+
+TILE_POWER_DIR ?= $(BUILD)/tilepower
+TILE_POWER_TOML ?= signoff/$(SIGNOFF_NAME_orbg_top).tile_power.toml
+TILE_POWER_CONFIG ?= signoff/$(SIGNOFF_NAME_orbg_top).toml
+TILE_POWER_TILE_REPORT ?= $(BUILD)/signoff/$(SIGNOFF_NAME_orbg_tile)/report.json
+TILE_POWER_TOP_REPORT ?= $(BUILD)/signoff/$(SIGNOFF_NAME_orbg_top)/report.json
+TILE_POWER_SPEF := $(TILE_POWER_DIR)/orbg_tile.spef
+TILE_POWER_COPIES ?= 16
+
+# inputs of the figure, whose hashes the generated file records
+TILE_POWER_INPUTS = tile_netlist=$(LAYOUT_DIR_orbg_tile)/9_final.v tile_odb=$(LAYOUT_DIR_orbg_tile)/9_final.odb \
+  tile_def=$(LAYOUT_DIR_orbg_tile)/9_final.def tile_spef=$(TILE_POWER_SPEF) \
+  top_activity=$(IR_DIR)/orbg_top_activity.saif top_netlist=$(LAYOUT_DIR_orbg_top)/9_final.v
+# The activity's key lists every file that its workload run read, bench and cases included, and the check
+# compares them too, without recording the key, which changes with every file added beside the cases.
+TILE_POWER_CHECK = python3 scripts/check_tile_power.py inputs $(TILE_POWER_TOML) $(addprefix --expect ,$(TILE_POWER_INPUTS)) \
+  --activity-key $(IR_DIR)/orbg_top_activity.key
+
+# tile parasitics, extracted with the sign-off's rules
+$(TILE_POWER_DIR)/orbg_tile_spef.inputs: FORCE
+	@mkdir -p $(TILE_POWER_DIR)
+	@sha256sum $(LAYOUT_DIR_orbg_tile)/9_final.odb $(TECH_LEF) $(SC_LEFS) $(PLATFORM_DIR)/rcx_patterns.rules scripts/tile_power.tcl > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TILE_POWER_SPEF): $(TILE_POWER_DIR)/orbg_tile_spef.inputs
+	TILE_POWER_EXTRACT_SPEF=$@ TILE_POWER_DB=$(LAYOUT_DIR_orbg_tile)/9_final.odb TILE_POWER_LEFS="$(TECH_LEF) $(SC_LEFS)" \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(RUN_PNR) -log $(TILE_POWER_DIR)/extract.log scripts/tile_power.tcl > /dev/null \
+	  || { tail -n 5 $(TILE_POWER_DIR)/extract.log; rm -f $@; exit 1; }
+
+# every copy of the tile under the top's workload, and the tile under its own
+# The activity is the drop split's, simulated on the final netlists and reused while its key holds.
+.PHONY: tile-power tile-power-inputs tile-power-check tile-power-report
+# what the check compares, made without measuring again
+tile-power-inputs: $(TILE_POWER_SPEF) $(IR_DIR)/orbg_top_activity.saif
+
+tile-power: $(TILE_POWER_SPEF) $(IR_DIR)/orbg_top_activity.saif $(IR_DIR)/orbg_tile_activity.saif
+	TILE_POWER_DIR=$(TILE_POWER_DIR) TILE_POWER_LIBS="$(TYPICAL_LIBS)" TILE_POWER_SDC=constraints/orbg_tile.sdc \
+	  TILE_POWER_NETLIST=$(LAYOUT_DIR_orbg_tile)/9_final.v TILE_POWER_SPEF=$(TILE_POWER_SPEF) \
+	  TILE_POWER_TOP_NETLIST=$(LAYOUT_DIR_orbg_top)/9_final.v TILE_POWER_EMPTY_CELLS="$(FILL_CELLS) $(TAP_CELL)" \
+	  TILE_POWER_TOP_SAIF=$(IR_DIR)/orbg_top_activity.saif TILE_POWER_TOP_KEY=$(IR_DIR)/orbg_top_activity.key \
+	  TILE_POWER_TOP_SCOPE=$$(cat $(IR_DIR)/orbg_top_workload/bench.txt)/dut \
+	  TILE_POWER_OWN_SAIF=$(IR_DIR)/orbg_tile_activity.saif TILE_POWER_OWN_KEY=$(IR_DIR)/orbg_tile_activity.key \
+	  TILE_POWER_OWN_SCOPE=$$(cat $(IR_DIR)/orbg_tile_workload/bench.txt)/dut \
+	  $(RUN_PNR) -log $(TILE_POWER_DIR)/tile_power.log scripts/tile_power.tcl > /dev/null \
+	  || { cat $(TILE_POWER_DIR)/tile_power.txt 2> /dev/null || tail -n 5 $(TILE_POWER_DIR)/tile_power.log; exit 1; }
+	python3 scripts/tile_power.py $(TILE_POWER_DIR)/tile_power.tsv $(TILE_POWER_TOML) \
+	  $(addprefix --input ,$(TILE_POWER_INPUTS)) --tile-report $(TILE_POWER_TILE_REPORT) --summary $(TILE_POWER_DIR)/summary.txt
+	$(TILE_POWER_CHECK)
+
+# the counted figure against the current layouts, making nothing
+tile-power-check:
+	$(TILE_POWER_CHECK)
+
+# the top's last sign-off report against the counted figure
+tile-power-report:
+	python3 scripts/check_tile_power.py report $(TILE_POWER_TOP_REPORT) --tile-power $(TILE_POWER_TOML) \
+	  --config $(TILE_POWER_CONFIG) --netlist $(LAYOUT_DIR_orbg_top)/9_final.v --copies $(TILE_POWER_COPIES)
+
+# power by unit and by class of cell, read from a level's sign-off run
+# The netlist is queried in the sign-off run's own database, which OpenROAD reads.
+POWER_LEVEL ?= orbg_top
+POWER_RUN ?= $(BUILD)/signoff/$(SIGNOFF_NAME_$(POWER_LEVEL))
+POWER_STAGES ?= $(BUILD)/$(POWER_LEVEL)
+POWER_BREAKDOWN ?= $(BUILD)/breakdown/$(notdir $(POWER_RUN)).rst
+
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p $(dir $(POWER_BREAKDOWN))
+	$(PYTHON_EXE) scripts/power_breakdown.py $(POWER_RUN) $(POWER_LEVEL) --stages $(POWER_STAGES) --out $(POWER_BREAKDOWN)
+
+endif

@@ -90,6 +90,7 @@ layout_lane() {
 
   step route_tile python3 scripts/check_route.py orbg_tile
   step route_top python3 scripts/check_route.py orbg_top
+  step tile_power bash -c 'make tile-power-inputs && make tile-power-check'
   step flat make flat
 }
 

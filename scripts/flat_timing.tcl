@@ -157,6 +157,20 @@ foreach mode $modes {
   report_checks -scenes $mode -path_delay min -group_path_count 5 -fields {slew capacitance} -digits 1 >> $out/flat_${corner}_${mode}.rpt
 }
 
+# endpoints near zero hold slack, for the study of the flow's hold margin
+if {[info exists ::env(FLAT_HOLD_WINDOW)]} {
+  set table [open $out/flat_${corner}_hold.tsv w]
+  puts $table "mode\tendpoint\tslack_ps"
+  foreach mode $modes {
+    foreach path [find_timing_paths -scenes $mode -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+                    -slack_max $::env(FLAT_HOLD_WINDOW) -sort_by_slack] {
+      set pin [string map {\\ {}} [get_full_name [get_property $path endpoint]]]
+      puts $table [format "%s\t%s\t%.2f" $mode $pin [sta::time_sta_ui [$path slack]]]
+    }
+  }
+  close $table
+}
+
 # slack by capturing clock
 # Recovery checks and the max-delay crossings are in groups of their own (asynchronous, path delay),
 # so a clock's worst slack can be above its mode's. An unknown group name gives the worst path of every

@@ -1,4 +1,4 @@
-include = "signoff/orbg_top.limits.toml"
+include = ["signoff/orbg_top.limits.toml", "signoff/orbg_top.tile_power.toml"]
 design = "designs/orbg_top.json"
 
 [files]
@@ -212,3 +212,11 @@ build = "printf '%s\\n' 'spare_*_nor2_*' 'spare_*_aoi22_*' 'spare_*_oai22_*' > b
 command = "make LEVEL=orbg_top eco-trial ECO_PATCH=tests/cases/eco_standin.txt"
 says = "no free spare for nor2"
 needs = ["build/orbg_top/9_final.odb", "build/orbg_top/9_final_spares.csv", "build/orbg_tile/orbg_tile.lef", "build/orbg_tile/orbg_tile_slow.lib", "build/orbg_tile/orbg_tile_fast.lib"]
+
+# The tile's counted power against a tile netlist changed by one line after it was measured.
+[[fault]]
+name = "stale_tile_power"
+build = "sed -i '2s/$/ /' build/orbg_tile/9_final.v"
+command = "make tile-power-check"
+says = "has changed since"
+needs = ["build/orbg_tile/9_final.v", "build/orbg_tile/9_final.odb", "build/orbg_tile/9_final.def", "build/tilepower/orbg_tile.spef", "build/irsplit/orbg_top_activity.saif", "build/irsplit/orbg_top_activity.key", "build/orbg_top/9_final.v"]
