@@ -11,7 +11,9 @@ the specification alone, and gave findings G1 to G4, all minor.
 The closure review of the signed-off layouts of run 006 gave findings S1 to S8,
 the review of release 1.0 gave findings R1 to R4, and the review of release 1.1
 gave findings R5 to R8. The plan of the metal-only change of release 1.2.1 was
-reviewed in the same way and gave findings E1 to E5.
+reviewed in the same way and gave findings E1 to E5. The review of release
+1.2.1 gave findings P1 to P3, and the plan of release 1.3 was reviewed in the
+same way and gave findings Q1 to Q5.
 The rules that came out of each fix are stated in the specification and the
 interface specification. Testbench runs are named as ``test=NAME`` runs of the
 top-level testbench (tb/README.rst).
@@ -374,7 +376,8 @@ top-level testbench (tb/README.rst).
        ``eco/`` that make applies to a copy, and make checks the rebuilt
        base's GDS against release 1.2's checksums before the patch runs. The
        ECO has a sign-off configuration of its own.
-     - ``eco/base.sha256``, ``signoff/orbg_top_eco.toml``, run 011
+     - ``eco/base.sha256``, ``signoff/orbg_top_eco.toml``, run 011 (at
+       commit 1e1b607; from release 1.3 the change is in the RTL)
    * - E3
      - A structural comparison of the new synthesis with the routed base marks
        whole cones as changed, far more logic than the spares hold, and a patch
@@ -402,3 +405,73 @@ top-level testbench (tb/README.rst).
        each change is given with its cause, against the limits and the flow's
        margins only.
      - runs 010 and 011
+   * - P1
+     - The top counts each tile at its own run's power, on ``test=walk``,
+       which loads the tile on about 2% of its cycles, where a tile in the
+       top loads on 32 of every 48, and the two were never compared.
+     - major
+     - Each copy is timed under its activity in the top's gate-level
+       workload, and the top counts every tile at the largest copy,
+       1.8916 mW against 1.303 mW (``make tile-power``).
+     - run 012
+   * - P2
+     - The top's hold repair took 1,963 cells for 3.6 ps of fast hold, with a
+       margin set from one flat reading.
+     - moderate
+     - The hold study follows each chain of hold cells to its pin: 86% serve
+       scan inputs whose capture clock arrives later. On the endpoints nearest
+       the margin the flow reads at most 2.1 ps more than sign-off and flat
+       timing, from which the margin is set. The hold cells draw 0.20 mW.
+     - ``make hold-study``, run 012
+   * - P3
+     - Release 1.2.1 left the top's slow setup at +28.2 ps, under the flow's
+       40 ps repair margin.
+     - moderate
+     - The change is in the RTL from release 1.3, and its base's top gives
+       +58.3 ps in the flow and +69.2 ps at sign-off.
+     - run 012
+   * - Q1
+     - A goal set from the figure with tiles at their own run would be judged
+       on an understated block, would not see savings inside the tiles, and
+       passes on a run that counts no tile at all.
+     - major
+     - The reference counts every tile at its measured figure, a project
+       check fails when that figure is older than the layouts, and another
+       fails unless the top's report counts all 16 copies at it.
+     - ``make tile-power-check``, ``make tile-power-report``, the
+       ``stale_tile_power`` fault, run 012
+   * - Q2
+     - A goal missed after three attempts cannot pass a ``--release`` run, so
+       a release that went on would go out unsigned under the next release's
+       name.
+     - major
+     - A goal still missed after three attempts stays in signoff/pending with
+       the best figure, the ``--record`` run ends open, and the README and the
+       release notes say that release 1.3 is not signed off.
+     - the release runs of release 1.3
+   * - Q3
+     - The tile's outline follows its synthesized area in steps, with 8 um2
+       of headroom under the locked 3,300 um2, so a tile change for power can
+       move the outline or break the goal.
+     - moderate
+     - A change of the tile's RTL keeps its synthesized area within the
+       outline's step, checked by the floorplan check.
+     - ``make check-tile`` on each layout of release 1.3
+   * - Q4
+     - The metal-only patch finder looks for the cap limit that release 1.3 no
+       longer has, so the next late change could not use it and its fault
+       would fail on a clean copy.
+     - moderate
+     - The map reads the change as a patch file, the cap change's queries
+       write release 1.2.1's patch, and a stand-in patch is tried on the new
+       top, where the ``spares_taken`` fault now runs.
+     - ``make eco-standin`` (CI), run 012
+   * - Q5
+     - Release 1.2.1's sign-off cannot be rerun at its commit beside the new
+       locked testbench, so a note saying that it rebuilds with its own
+       ``make signoff`` would mislead.
+     - minor
+     - The release notes say that ``make`` at its commit reproduces its GDS,
+       that its record stands as run, and that a sign-off run there fails the
+       lock check.
+     - release notes, release 1.2.1

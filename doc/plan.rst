@@ -973,6 +973,46 @@ drop must stay within 3% on each rail. The sign-off command's figure for the
 top reads higher, because it counts each SRAM at its Liberty power and the
 2 mW together.
 
+
+Power
+-----
+
+Power is signed off on the workload run (``test=workload``) of the top's
+final netlist at the typical corner, with the extracted parasitics, by the
+sign-off command's power check. The run decodes 64 codewords in 3,871 ns, and
+its activity covers configuration, the ramp up and the drain as well as the
+decodes. Each SRAM counts at its Liberty power and a further 2 mW. Each of the
+16 tiles counts at the largest power measured on any copy of the tile in the
+same workload: every copy's own final netlist and parasitics, under the
+activity that the top's gate-level workload gives it, at the typical corner
+(``make tile-power``). A tile in the top loads on about 32 of every 48 cycles,
+where the tile's own bench loads on about 2%, so the tile's own run
+(1.303 mW) understates it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Value
+     - Source
+   * - one tile in the top, largest copy
+     - 1.8916 mW
+     - 16 copies from 1.849 to 1.892 mW, run 012
+   * - top at sign-off, reference
+     - 80.44 mW
+     - release 1.3's base layout, run 012: 42.17 mW of cells and SRAMs by
+       Liberty, 8.00 mW of SRAM allowance, 30.27 mW of tiles
+   * - energy per codeword
+     - 4.87 nJ
+     - the reference over the workload's 64 codewords
+   * - goal
+     - at most 72.39 mW
+     - 90% of the reference, on the same workload and corner
+
+The goal is a ``[[goal]]`` of the top's sign-off configuration. The tile's
+own figure, measured in the top, must not rise.
+
 Clocking
 --------
 

@@ -40,3 +40,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,utilization_pc
 010,orbg_top,grt,57.5,0.0,14.0,0,,63664,,52,,010-release-1.2.rst
 010,orbg_top,eco,40.5,0.0,17.6,0,0,63664,67776,52,9.5,010-release-1.2.rst
 010,orbg_top,signoff,53.1,0.0,17.2,0,0,63664,67776,52,9.5,010-release-1.2.rst
+012,orbg_tile,signoff,37.0,0.0,11.7,0,0,2011,10690,66,2.7,012-release-1.3-base.rst
+012,orbg_top,eco,58.5,0.0,14.0,0,0,63493,65710,52,9.0,012-release-1.3-base.rst
+012,orbg_top,signoff,69.2,0.0,13.5,0,0,63493,65710,52,9.0,012-release-1.3-base.rst

@@ -112,6 +112,8 @@ def main():
         fail("no endpoint of the flow's list is in the sign-off or the flat table")
 
     lines = [
+        ".. written by scripts/hold_study.py (make hold-study)",
+        "",
         "Hold study of the top",
         "=====================",
         "",

@@ -337,17 +337,31 @@ class Run:
                          for cell, value in re.findall(r"each (\S+) counts with the ([\d.]+) mW", notes)}
         self.macros = [name for name in self.cells if self.design.kind(name) == "macro"]
         self.macro_cells = Counter(self.cells[name][0] for name in self.macros)
-        for cell, count in self.macro_cells.items():
-            names = [name for name in self.macros if self.cells[name][0] == cell]
-            if self.total(names) == 0 and cell not in self.hardened:
-                fail(f"the {count} instances of {cell} read 0 W in instances.tsv and the run gives no figure for them")
-        self.limits = repository / "signoff" / f"{level}.limits.toml"
+
+        # power.macro_mw of the run's configuration and the files that it includes
+        config = repository / "signoff" / f"{folder.name}.toml"
+        self.limits = config
         self.allowance = {}
         if "power.macro_mw" in notes:
-            if not self.limits.is_file():
-                fail(f"{self.limits} is missing, and the run adds its power.macro_mw")
-            limits = tomllib.loads(self.limits.read_text())
-            self.allowance = {cell: value * 1e-3 for cell, value in limits.get("power", {}).get("macro_mw", {}).items()}
+            if not config.is_file():
+                fail(f"{config} is missing, and the run adds its power.macro_mw")
+            files = [config]
+            included = tomllib.loads(config.read_text()).get("include", [])
+            files += [repository / name for name in ([included] if isinstance(included, str) else included)]
+            for file in files:
+                if not file.is_file():
+                    fail(f"{file} is missing, and the run adds its power.macro_mw")
+                for cell, value in tomllib.loads(file.read_text()).get("power", {}).get("macro_mw", {}).items():
+                    self.allowance[cell] = value * 1e-3
+            self.limits = Path(", ".join(file.name for file in files))
+        # hardened blocks: macros of no power in the table, counted at their own run or at power.macro_mw
+        self.blocks = set(self.hardened)
+        for cell, count in self.macro_cells.items():
+            names = [name for name in self.macros if self.cells[name][0] == cell]
+            if self.total(names) == 0:
+                if cell not in self.hardened and cell not in self.allowance:
+                    fail(f"the {count} instances of {cell} read 0 W in instances.tsv and the run gives no figure for them")
+                self.blocks.add(cell)
 
     def power_of(self, names):
         totals = [0.0, 0.0, 0.0, 0.0]
@@ -469,7 +483,7 @@ class Units:
         self.bits = {name: 1 << index for index, name in enumerate(self.names)}
         self.unit_of = {}
         for name in self.registers + run.macros:
-            if name in self.spares or run.cells[name][0] in run.hardened:
+            if name in self.spares or run.cells[name][0] in run.blocks:
                 continue
             matched = [unit for unit, pattern in UNITS[run.level] if re.match(pattern, name)]
             if len(matched) > 1:
@@ -514,7 +528,7 @@ class Units:
                 self.line_of[name] = "clock network"
             elif name in self.unused_spares:
                 self.line_of[name] = "spares, unused"
-            elif run.cells[name][0] in run.hardened:
+            elif run.cells[name][0] in run.blocks:
                 self.line_of[name] = "tiles"
             elif name in self.unit_of:
                 self.line_of[name] = self.unit_of[name]
@@ -575,7 +589,7 @@ def figures_section(run):
                          f"0.001 mW, so the sum can differ from power_mw by up to {mw(count * 0.0005e-3)} mW.")
         if cell in run.allowance:
             words.append(f"Each {cell} counts at its Liberty power ({mw(run.total(names) / count)} mW on average) "
-                         f"plus the {mw(run.allowance[cell])} mW of power.macro_mw in the level's limits "
+                         f"plus the {mw(run.allowance[cell])} mW of power.macro_mw in the level's configuration "
                          f"({run.limits.name}).")
     words.append(f"The macro figure ({figures['macro_power_mw']:.3f} mW) is the macros' rows ({mw(macro_total)} mW) "
                  f"with those additions ({mw(added)} mW), a difference of "
@@ -910,7 +924,7 @@ def main():
     units = Units(run)
     title = f"Power breakdown of {run.level}, sign-off run {run.folder.name}"
     figures, rebuilt = figures_section(run)
-    sections = [f".. written by scripts/power_breakdown.py from {run.folder.resolve()}\n",
+    sections = [f".. written by scripts/power_breakdown.py (make power-breakdown) from the sign-off run {run.folder.name}\n",
                 f"{'=' * len(title)}\n{title}\n{'=' * len(title)}\n",
                 figures,
                 units_section(run, units, rebuilt),

@@ -220,3 +220,8 @@ build = "sed -i '2s/$/ /' build/orbg_tile/9_final.v"
 command = "make tile-power-check"
 says = "has changed since"
 needs = ["build/orbg_tile/9_final.v", "build/orbg_tile/9_final.odb", "build/orbg_tile/9_final.def", "build/tilepower/orbg_tile.spef", "build/irsplit/orbg_top_activity.saif", "build/irsplit/orbg_top_activity.key", "build/orbg_top/9_final.v"]
+
+# 90% of the power of release 1.3's base layout (80.44 mW, specification, Power)
+[[goal]]
+figure = "power_mw"
+max = 72.39

@@ -11,21 +11,23 @@ four SRAMs, pattern generator, hit collector and egress.
 
 ![orbg_top, routed, 500.3 x 250.6 um, run 010](doc/images/orbg_top.png)
 
-**Status: release 1.2.1, commit 1e1b607, signed off; release 1.2, commit 2cd317f, signed off.**
-Release 1.2 is release 1.1 with spare cells in the base layers of both levels:
-72 groups of 14 cells over the top's spine, every cell of the spine within 24.1 um of one, and 12 in
-each tile, about 1% of each level's cell area. Both of its levels give SIGNOFF PASS in `--release`
-runs (run 010). Release 1.2.1 is release 1.2 with one change of function made in the top's metal on
-those spares: a control packet with a cap above 3,072 sets the cap to 3,072 (interface specification,
-Configuration packets), where release 1.2 drops it. Its RTL, model and bench changes are patches in
-eco/, and the frozen RTL (commit cf082f0) still builds the base. The change uses 13 spares, adds,
-removes and moves no cell, and changes the masks of V1, M2, V2, M3, V3 and M4 only: the sign-off
-command's `frozen` check against the rebuilt base passes with M5 to M9 and V4 to V9 unchanged (run
-011). At commit 1e1b607 the tile and the change's configuration give SIGNOFF PASS with `--release`
-(29 and 32 passed, record 14 of 14 and 17 of 17), and `make signoff` on a clean checkout, with an
-empty build folder, rebuilt the base to release 1.2's GDS, applied the change to the same GDS as
-here, and ended with exit 0 in 80.9 minutes, `paths-tile` and `paths-top` among its checks (run 011).
-The release notes are in doc/release_notes.rst.
+**Status: release 1.2.1, commit 1e1b607, is the signed-off release. Release 1.3, a power recovery at
+the same clock, is in progress on main and not signed off.** Release 1.2 is release 1.1 with spare
+cells in the base layers of both levels: 72 groups of 14 cells over the top's spine, every cell of the
+spine within 24.1 um of one, and 12 in each tile, about 1% of each level's cell area. Release 1.2.1 is
+release 1.2 with one change of function made in the top's metal on those spares: a control packet with
+a cap above 3,072 sets the cap to 3,072 (interface specification, Configuration packets), where
+release 1.2 drops it. Both levels of both releases give SIGNOFF PASS in `--release` runs (runs 010 and
+011). The release notes are in doc/release_notes.rst.
+
+Release 1.3's base holds that change in the RTL, model, vectors and testbench, which equals the locked
+testbench, and is laid out with the flow unchanged (run 012). Its tile is release 1.2's, and gives
+SIGNOFF PASS (29 passed). Its top passes every check but `record`, which still holds release 1.2's
+figures: setup +69.2 ps and hold +13.5 ps at sign-off, where release 1.2.1 had +28.2 ps of setup. The
+top's sign-off now counts each of the 16 tiles at the power of a tile measured in the top's own
+workload, 1.8916 mW, where the tile's own run gives 1.303 mW. With that, the top reads 80.44 mW on the
+workload at the typical corner, the reference of release 1.3, whose goal is 72.39 mW (specification,
+Power).
 
 ## Targets and results
 
@@ -35,7 +37,7 @@ the sign-off command's parasitics.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 678 ps, slack >= 0 | tile +37.0 ps, top +53.1 ps (sign-off), flat +36.6 ps (inside a tile); release 1.2.1: top +28.2 ps, flat +27.8 ps | 010, 011 |
+| core clock, setup at SS 0.63 V 100 C | 678 ps, slack >= 0 | tile +37.0 ps, top +53.1 ps (sign-off), flat +36.6 ps (inside a tile); release 1.2.1: top +28.2 ps, flat +27.8 ps; release 1.3's base: top +69.2 ps | 010, 011, 012 |
 | hold at FF | slack >= 0, top aimed at +8 ps | tile +11.7 ps, top +17.2 ps (sign-off), flat +11.7 ps | 010 |
 | fabric clock, 491.52 MHz | 2,034 ps | setup +361.9 ps (slow), hold +17.7 ps (fast), flat | 010, flat timing |
 | shift mode, both clocks | 10 ns | setup +299.4 ps at the slow corner, hold +11.7 ps at the fast corner (flat) | 010, flat timing |
@@ -57,6 +59,7 @@ the sign-off command's parasitics.
 | global route of the top | no overflow | 0 gcell edges over | 010 |
 | scan chains | at most 1,200 flops | tile 3 of 798, top 65 of at most 933; every chain shifts end to end | check, shift |
 | spare cells | about 1% of the cell area, every spine cell within 25 um of a group | top 1,008 in 72 groups (1.1%, farthest cell 24.1 um), tile 168 in 12 (0.9%, 11.5 um); each in place after the repairs | 010, final stage |
+| power, workload at TT | release 1.3: at most 72.39 mW, 90% of its base | release 1.2.1: 72.3 mW with the tiles at their own run's 1.303 mW; release 1.3's base: 80.44 mW with the tiles at 1.8916 mW, measured in the top | 011, 012 |
 | placed cells | about 290,000 | 238,816 (top 67,776 and 16 tiles of 10,690), spares included | 010 |
 | mutants | 26 of 30, 14 of 20 control | tile 30 and 20, top 30 and 19 | 010 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | 010 |
@@ -65,7 +68,7 @@ the sign-off command's parasitics.
 | faults of the project's checks | each caught | tile 5 of 5, top 9 of 9; the ECO stage fails on a tightened clock, the spare check on a moved spare; release 1.2.1: the map fails with every NOR-capable spare used (1 of 1) | 010, 011 |
 | metal-only change | no cell added, removed or moved, M5 to M9 and V4 to V9 unchanged, equivalent to the patched RTL | frozen 18 of 18, 43 nets rerouted on V1 to M4; equiv and rtl pass, and the project's proof of the patched netlist | 011 |
 | changed paths, by name | slack >= 0, slew within 320 ps | slow setup +17.8 ps (`head_word_q[18]` to `u_config.cap_q[0]` through the limit test and spares), data pins at least +28.8 ps (`_47714_/A3`); fast hold +51.0 ps; largest slew 240.2 ps | 011, flow's extraction |
-| cap cases | 3,073 and 4,095 fail on release 1.2's RTL and pass on the patch, the others pass on both | as stated (make eco-bench-base, eco-bench) | 011 |
+| cap cases | 3,073 and 4,095 fail on release 1.2's RTL and pass on the patch, the others pass on both | as stated (make eco-bench-base, eco-bench at commit 1e1b607); in the RTL and test=caps from release 1.3 | 011, 012 |
 
 The planned size of 290,000 is not reached even at the largest accepted `TILES` of 16, so the
 specification corrects it (Sizing); nothing was padded or cut.
@@ -77,38 +80,45 @@ The test command, which CI runs through `.ci/run`, is
     bash scripts/ci.sh
 
 It runs the sign-off command's function checks (lock, design, bench, mutants, coverage) at both levels, the
-model's tests and the unit benches, the bench of the patched copy of release 1.2.1, the flow at full
-size to GDS at both levels (post-route ECO stage and the metal-only change included), the early
-sign-off on each placed design, the equivalence of each level's last netlist with its RTL (the top's
-base and its patched layout each against their own RTL), the floorplan and scan check, the named-path
-report, the scan shift simulation, the four-state reset check, the route check (router markers and
-slack that signoff/pending does not list) of each level and of the patched top, and flat timing, and
-ends with a line `N passed, M failed`.
+model's tests and the unit benches, the flow at full size to GDS at both levels (post-route ECO stage
+included), the stand-in trial of the metal-only flow on the routed top (`make eco-standin`), the early
+sign-off on each placed design, the equivalence of each level's last netlist with its RTL, the
+floorplan and scan check, the named-path report, the scan shift simulation, the four-state reset
+check, the route check (router markers and slack that signoff/pending does not list) of each level,
+the check that the tile power counted by the top's sign-off was measured on these layouts
+(`make tile-power-check`), and flat timing, and ends with a line `N passed, M failed`.
 
 CI passed 27 of 27 steps in 1,880 s (31 minutes; 31.4 minutes with the package step) on a clean
 clone of commit 0287928 (release 1.2.1 with its sign-off notes), with an empty HOME on an otherwise
-idle machine (run 011). The lane of the top's function checks (lock, design, bench and mutants of the whole top) took
-all of that time, most of it in the mutants, while the other two lanes, the benches (424 s) and the
-flow with its checks (580 s), ended long before. On release 1.2 (commit 2cd317f) CI passed 24 of 24
-in 2,491 s while the machine also ran the release runs of both levels (run 010); release 1.2.1 adds
-the copy's bench, the base top's equivalence and the base top's route check, 88 s of work.
+idle machine (run 011). The lane of the top's function checks (lock, design, bench and mutants of the
+whole top) took all of that time, most of it in the mutants, while the other two lanes, the benches
+(424 s) and the flow with its checks (580 s), ended long before. Since release 1.3's base, CI no longer
+runs the patched copy's bench and the base top's equivalence and route check, and runs the stand-in
+trial (about 160 s) and the tile power check instead. It has not been timed on this commit.
 
-`make tile` and `make top` build the layouts. With `ECO_STAGE` naming the top, as it does by default,
-`make top` builds the base as release 1.2 built it, checks both levels' GDS against release 1.2's
-checksums (eco/base.sha256), and then makes the metal-only change of release 1.2.1 in
-build/eco/orbg_top: the patched copy of the RTL, model and bench (`make eco-src`, eco/README.rst), its
-synthesis, the map of the patch onto the spares, the route of the changed nets on M2 to M4 and the
-timing of the changed paths. `make ECO_STAGE= top` builds release 1.2 alone, and `make eco-trial`
-maps the change onto the base's spares with placement parasitics. `make handoff` builds the hand-off
+`make tile` and `make top` build the layouts from the RTL. The metal-only flow makes a late change on
+a routed layout's spares from a patch file (`ECO_STAGE`, `ECO_PATCH`, doc/metal_changes.rst); `make
+eco-standin` tries it on the routed top with a stand-in patch that keeps the function, and `make
+eco-cap-patch` writes release 1.2.1's patch from release 1.2's base. `make handoff` builds the hand-off
 package in build/handoff: for each level the routed database and DEF, GDS, LEF, Liberty at three
 corners, netlist, SPEF, the SDC of each mode and the spare list, and for the block the reference model
 with the command that runs it and the sign-off record, each folder with a manifest that `make
 handoff-check` verifies (see doc/integration.rst). `make signoff` rebuilds both levels from a clean
-checkout to GDS, runs the sign-off command whole on each (the tile's configuration, then the top's
-or, with `ECO_STAGE`, the change's), and then every project check (`make clocks`, `ir-split`,
-`scan-paths`, `flat`, `shift-*`, `check-*`, `paths-*`, `reset-xcheck`, `handoff` and the route
-check). `make clocks-stability` builds the top again at two placement densities and compares their
-largest clock insertion. build/ should be a link to a folder outside the checkout.
+checkout to GDS, runs the sign-off command whole on each (the tile's configuration, then the top's),
+and then every project check (`make clocks`, `ir-split`, `scan-paths`, `flat`, `shift-*`, `check-*`,
+`paths-*`, `reset-xcheck`, `handoff`, `tile-power-check`, `tile-power-report` and the route check).
+`make clocks-stability` builds the top again at two placement densities and compares their largest
+clock insertion. build/ should be a link to a folder outside the checkout.
+
+The top's sign-off counts each of its 16 tiles at the power of one tile measured in the top's own
+workload: `make tile-power` times every copy on the tile's final netlist and parasitics under its
+activity in the top's gate-level workload, and writes the largest into
+signoff/orbg_top.tile_power.toml, which the top's configuration includes, with the hashes of the files
+that it was measured on. It must be run again whenever either layout changes, and `make
+tile-power-check` fails until it is. `make tile-power-report` fails unless the top's last sign-off
+report counts all 16 copies at that figure. `make power-breakdown` splits a sign-off run's power by
+unit and by class of cell, and `make hold-study` lists the top's hold cells by the pin that they serve
+and compares the flow's hold slack with sign-off's and flat timing's.
 
 A release is signed off by `signoff run` with `--record` on the tile's configuration and then the
 top's, and after the record is committed, with `--release` on both in the same order. The drop split
@@ -139,8 +149,11 @@ and equivalence tools, their versions and which of them runs each step are liste
 
 ## Open
 
-- The change leaves the top's slow setup at +28.2 ps at sign-off (+17.8 ps in the flow), under the
-  flow's 40 ps margin, which a metal-only change cannot apply.
+- Release 1.3's power goal (72.39 mW at sign-off, 90% of its base's 80.44 mW) is not reached yet, and
+  release 1.3 is not signed off. The base's top still fails the `record` check against release 1.2's
+  figures until release 1.3 is recorded.
+- Release 1.2.1 left the top's slow setup at +28.2 ps at sign-off, under the flow's 40 ps margin.
+  Release 1.3's base, with the change in the RTL, gives +69.2 ps (run 012).
 - One of the top's 20 control mutants survives: one spine slot's reset synchronizer stuck released. It
   reaches no output, because every register that the slot reset clears is also cleared at its source
   (specification, Resets), so it stays listed as a miss of the bench.
@@ -150,7 +163,10 @@ and equivalence tools, their versions and which of them runs each step are liste
   control packet behind it lost) needs the reset in a one-cycle window and was not reached by the
   bench (tb/README.rst).
 - CI takes 31 minutes on an idle machine (release 1.2.1), just over the 30 aimed at, almost all of it
-  in the top's mutants.
+  in the top's mutants. It has not been timed since release 1.3's base changed its steps.
+- The hold cells of the top (5,498, 0.20 mW) mostly serve scan inputs between flip-flops whose capture
+  clock arrives later, because the chains are stitched by place before the clock tree (run 012). The
+  chains are not restitched by clock arrival.
 - The SRAM has a typical-corner view only, so paths that touch it, and the top's power and drop, are
   estimates.
 - The spare flip-flops are not scanned, so a patch that uses one adds a register that scan does not
