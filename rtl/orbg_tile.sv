@@ -30,7 +30,17 @@ module orbg_tile (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // the load bus is taken only with a load, so that the entries' inputs hold between loads
+  logic load_clk;
+
+  orbg_clock_gate u_load_gate (
+    .clk         (core_clk),
+    .enable      (ld_valid),
+    .test_enable (scan_en),
+    .gated_clk   (load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
     ld_group_q <= ld_group;
     ld_column_q <= ld_column;
   end
@@ -81,7 +91,17 @@ module orbg_tile (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // the pattern is taken only with a valid pattern, so that the read multiplexers hold between batches
+  logic pattern_clk;
+
+  orbg_clock_gate u_pattern_gate (
+    .clk         (core_clk),
+    .enable      (pt_valid),
+    .test_enable (scan_en),
+    .gated_clk   (pattern_clk)
+  );
+
+  always_ff @(posedge pattern_clk) begin
     syndrome_q <= pt_syndrome;
     high_select_q <= high_select_d;
     low_select_q <= low_select_d;
@@ -110,7 +130,16 @@ module orbg_tile (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  logic column_clk;
+
+  orbg_clock_gate u_column_gate (
+    .clk         (core_clk),
+    .enable      (pt_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (column_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
     column_q <= column_d;
     syndrome_q2 <= syndrome_q;
   end
