@@ -5,13 +5,20 @@ set out $::env(STAGE_DIR)
 
 # macro clock pins off the tree
 # The tree builder puts SRAMs on a tree of their own, clocked well before the registers, so their clock
-# pins are taken off before the tree and hung on the register tree after it.
+# pins are taken off before the tree and hung on the register tree after it. A macro behind a clock gate
+# of its own keeps its gate, whose clock pin is taken off instead.
 set block [ord::get_db_block]
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $::env(CTS_DETACHED_MACROS)} continue
+  set macro_pin [$inst getName]/$::env(CTS_DETACHED_PIN)
   set iterm [$inst findITerm $::env(CTS_DETACHED_PIN)]
-  lappend macro_clocks [list $iterm [$iterm getNet]]
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set iterm [[$driver getInst] findITerm CLK]
+    }
+  }
+  lappend macro_clocks [list $iterm [$iterm getNet] $macro_pin]
   $iterm disconnect
 }
 
@@ -41,8 +48,9 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
 
 # macro clock pins onto the register tree
 # Each macro gets a buffer of its own on a net of the tree that feeds the nearest leaf buffer, so that
-# its pin load stays off the registers' clock slew. Of the nets from that leaf up to the root, it takes
-# the one that puts the macro pin nearest CTS_MACRO_OFFSET from the mean of the registers.
+# its pin load stays off the registers' clock slew, or a macro behind a clock gate of its own hangs the
+# gate there. Of the nets from that leaf up to the root, it takes the one that puts the macro pin nearest
+# CTS_MACRO_OFFSET from the mean of the registers.
 proc leaf_nets {root} {
   set leaves {}
   set nets [list $root]
@@ -80,6 +88,15 @@ proc arrival {iterm} {
   return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
 }
 
+# rising arrival of a clock at a pin at one corner, midway between the early and the late one
+proc corner_arrival {pin clock corner} {
+  with_output_to_variable report { report_arrival -scene $corner $pin }
+  if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $report line early late]} {
+    error "cts: no rising arrival of $clock at [get_full_name $pin] at the $corner corner"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
 if {[llength $macro_clocks]} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
@@ -88,7 +105,7 @@ if {[llength $macro_clocks]} {
 }
 set dbu [$block getDbUnitsPerMicron]
 foreach entry $macro_clocks {
-  lassign $entry iterm root
+  lassign $entry iterm root macro_pin
   lassign [$iterm getAvgXY] found x y
   set best ""
   foreach net [leaf_nets $root] {
@@ -111,14 +128,22 @@ foreach entry $macro_clocks {
       }
     }
   }
-  set total 0.0
-  set count 0
+  # The aim is taken at each corner, because a gate or buffer into the pin's 25 fF scales apart from
+  # the tree's buffers, and a choice made at the slow corner alone missed by up to 14 ps at the fast one.
+  set registers {}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     if {![string match *DF* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    incr count
+    lappend registers $pin
   }
-  set aim [expr {$total / $count + $::env(CTS_MACRO_OFFSET)}]
+  set clock_name [get_name $clock]
+  set aim {}
+  foreach corner $::env(CORNERS) {
+    set total 0.0
+    foreach pin $registers {
+      set total [expr {$total + [corner_arrival $pin $clock_name $corner]}]
+    }
+    dict set aim $corner [expr {$total / [llength $registers] + $::env(CTS_MACRO_OFFSET)}]
+  }
 
   # the nets of the path from that leaf up to the root
   set candidates {}
@@ -136,33 +161,48 @@ foreach entry $macro_clocks {
   # The macro's own buffer is placed first. Its input is then tried on each net of the path, and the
   # buffer in each of the given cells, with the arrival at the macro pin read each time, because one
   # step of the tree is 20 to 30 ps and the buffer's delay into the pin varies with the cell and the wire.
+  # A macro's clock gate loads the tree no more than a register does, so the gate takes the net itself
+  # and the given cells are its own sizes.
   $iterm connect $best
   set name [[$iterm getInst] getName]
-  set buffer [insert_buffer -buffer_cell [lindex $::env(CTS_MACRO_BUFFER) 0] -load_pins [get_pins $name/$::env(CTS_DETACHED_PIN)] \
-    -location [list [expr {double($x) / $dbu - 2.0}] [expr {double($y) / $dbu}]] \
-    -buffer_name clkbuf_macro -net_name clknet_macro]
-  set buffer_inst [$block findInst [get_full_name $buffer]]
-  set buffer_input [$buffer_inst findITerm A]
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    set driver_inst [$iterm getInst]
+    set driver_input $iterm
+  } else {
+    set buffer [insert_buffer -buffer_cell [lindex $::env(CTS_MACRO_BUFFER) 0] -load_pins [get_pins $name/[[$iterm getMTerm] getName]] \
+      -location [list [expr {double($x) / $dbu - 2.0}] [expr {double($y) / $dbu}]] \
+      -buffer_name clkbuf_macro -net_name clknet_macro]
+    set driver_inst [$block findInst [get_full_name $buffer]]
+    set driver_input [$driver_inst findITerm A]
+  }
   set chosen ""
   foreach net $candidates {
-    $buffer_input disconnect
-    $buffer_input connect $net
+    $driver_input disconnect
+    $driver_input connect $net
     foreach cell $::env(CTS_MACRO_BUFFER) {
-      $buffer_inst swapMaster [[ord::get_db] findMaster $cell]
+      $driver_inst swapMaster [[ord::get_db] findMaster $cell]
       estimate_parasitics -placement
-      set reached [get_property [get_pins $name/$::env(CTS_DETACHED_PIN)] arrival_max_rise]
-      if {$chosen eq "" || abs($reached - $aim) < abs($chosen_arrival - $aim)} {
+      set reached {}
+      set miss 0.0
+      foreach corner $::env(CORNERS) {
+        set arrival [corner_arrival [get_pins $macro_pin] $clock_name $corner]
+        lappend reached [format "%.1f" $arrival]
+        set miss [expr {max($miss, abs($arrival - [dict get $aim $corner]))}]
+      }
+      if {$chosen eq "" || $miss < $chosen_miss} {
         set chosen [list $net $cell]
         set chosen_arrival $reached
+        set chosen_miss $miss
       }
     }
   }
   lassign $chosen net cell
-  $buffer_input disconnect
-  $buffer_input connect $net
-  $buffer_inst swapMaster [[ord::get_db] findMaster $cell]
-  puts [format "cts: %s clock behind %s (%s) on %s, aim %.1f ps, estimated %.1f ps" $name [get_full_name $buffer] \
-    $cell [$net getName] $aim $chosen_arrival]
+  $driver_input disconnect
+  $driver_input connect $net
+  $driver_inst swapMaster [[ord::get_db] findMaster $cell]
+  puts [format "cts: %s clock behind %s (%s) on %s, aim %s ps, estimated %s ps at corners %s" $macro_pin \
+    [$driver_inst getName] $cell [$net getName] [lmap corner $::env(CORNERS) {format %.1f [dict get $aim $corner]}] \
+    $chosen_arrival $::env(CORNERS)]
 }
 
 # constraints again with the tree

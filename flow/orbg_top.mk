@@ -68,12 +68,13 @@ CTS_NDR := root_only
 CTS_CLONE_GATES := 1
 CTS_DETACHED_MACROS := fakeram7_128x64
 CTS_DETACHED_PIN := clk
-# An SRAM's clock pin loads its buffer with about 25 fF. A BUFx4 took 78 ps and an 87 ps slew into it
-# at the slow corner, against the 25 ps that the aim had assumed, so the pins of release 1.2's first
-# layout came 14 to 20 ps after the registers' mean. The aim is now read at the pin itself, for each net
-# of the path and each of these buffers, whose delays into the pin lie a few picoseconds apart.
-CTS_MACRO_BUFFER := BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
-  BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
+# Each SRAM is clocked through a clock gate of its own, so the gate's clock pin is the one taken off and
+# hung on the tree, and the gate itself drives the SRAM's clock pin of about 25 fF. With a buffer ahead
+# of an ICGx1 the pins came 50 to 80 ps after the registers' mean even on the tap nets, so the gate takes
+# the tree net directly, and the cells tried for the SRAM's clock driver are the gate's sizes. Each is
+# tried on each net of the path, with the arrival read at the SRAM's pin.
+CTS_MACRO_BUFFER := ICGx2_ASAP7_75t_SL ICGx1_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL \
+  ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R
 CTS_MACRO_OFFSET := 0
 
 # timing repair

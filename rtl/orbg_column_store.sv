@@ -2,6 +2,7 @@ module orbg_column_store (
   input  logic         core_clk,
   input  logic         core_rst_n,
   input  logic         pipe_rst_n,
+  input  logic         scan_en,
   input  logic         rank_done,
   input  logic         config_busy,
   input  logic         gen_busy,
@@ -162,12 +163,13 @@ module orbg_column_store (
     end
 
     orbg_sram u_sram (
-      .clk   (core_clk),
-      .ce    (sram_enable_q),
-      .we    (sram_write_q),
-      .addr  (sram_address_q[port]),
-      .wdata (sram_wdata_q),
-      .rdata (sram_out[port])
+      .clk     (core_clk),
+      .scan_en (scan_en),
+      .ce      (sram_enable_q),
+      .we      (sram_write_q),
+      .addr    (sram_address_q[port]),
+      .wdata   (sram_wdata_q),
+      .rdata   (sram_out[port])
     );
 
     always_ff @(posedge core_clk) begin

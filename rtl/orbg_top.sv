@@ -315,6 +315,7 @@ module orbg_top #(
     .core_clk          (core_clk),
     .core_rst_n        (core_sync_rst_n),
     .pipe_rst_n        (load_rst_n),
+    .scan_en           (scan_en),
     .rank_done         (rank_done),
     .config_busy       (config_busy),
     .gen_busy          (gen_busy),

@@ -292,6 +292,7 @@ module orbg_front_tb;
     .core_clk          (core_clk),
     .core_rst_n        (core_rst_n),
     .pipe_rst_n        (pipe_rst_n),
+    .scan_en           (scan_en),
     .rank_done         (rank_done),
     .config_busy       (config_busy),
     .gen_busy          (gen_busy),
