@@ -48,8 +48,10 @@ module orbg_column_store (
   logic        issue;
   logic        test_go;
 
+  logic        sram_access;
   logic        sram_enable_q;
   logic        sram_write_q;
+  logic        rdata_load_q;
   logic [6:0]  sram_address_q [PORTS];
   logic [63:0] sram_wdata_q;
   logic [63:0] sram_out [PORTS];
@@ -143,22 +145,44 @@ module orbg_column_store (
 
   // sram inputs
   // enable and write keep only the core reset, so that a flush never splits a read-modify-write
+  assign sram_access = issue | cfg_sram_enable;
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       sram_enable_q <= 1'b0;
       sram_write_q <= 1'b0;
+      rdata_load_q <= 1'b0;
     end else begin
-      sram_enable_q <= issue | cfg_sram_enable;
+      sram_enable_q <= sram_access;
       sram_write_q <= cfg_sram_write;
+      rdata_load_q <= sram_enable_q & ~sram_write_q;
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // address and write data, loaded only for an access
+  logic address_clk;
+  logic wdata_clk;
+
+  orbg_clock_gate u_address_gate (
+    .clk         (core_clk),
+    .enable      (sram_access),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  orbg_clock_gate u_wdata_gate (
+    .clk         (core_clk),
+    .enable      (cfg_sram_write),
+    .test_enable (scan_en),
+    .gated_clk   (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
     sram_wdata_q <= cfg_sram_wdata;
   end
 
   for (genvar port = 0; port < PORTS; port++) begin : g_sram
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge address_clk) begin
       sram_address_q[port] <= load_active_q ? load_position[7 * port +: 7] : cfg_sram_address;
     end
 
@@ -171,10 +195,20 @@ module orbg_column_store (
       .wdata   (sram_wdata_q),
       .rdata   (sram_out[port])
     );
+  end
 
-    always_ff @(posedge core_clk) begin
-      rdata_q[port] <= sram_out[port];
-    end
+  // read data, loaded in the cycle after a read, since the macros keep their output otherwise
+  logic rdata_clk;
+
+  orbg_clock_gate u_rdata_gate (
+    .clk         (core_clk),
+    .enable      (rdata_load_q),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    rdata_q <= sram_out;
   end
 
   assign sram_rdata = rdata_q[0];
@@ -203,7 +237,6 @@ module orbg_column_store (
     c_last_q <= b_last_q;
     c_group_q <= b_group_q;
     c_context_q <= b_context_q;
-    c_address_q <= sram_address_q;
     d_first_q <= c_first_q;
     d_last_q <= c_last_q;
     d_group_q <= c_group_q;
@@ -214,6 +247,20 @@ module orbg_column_store (
 
   // hard decisions of the four positions, from a copy of the addresses that drives nothing else
   assign load_context = c_context_q;
+
+  // address copy, loaded with each issued group
+  logic c_address_clk;
+
+  orbg_clock_gate u_c_address_gate (
+    .clk         (core_clk),
+    .enable      (b_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (c_address_clk)
+  );
+
+  always_ff @(posedge c_address_clk) begin
+    c_address_q <= sram_address_q;
+  end
 
   for (genvar port = 0; port < PORTS; port++) begin : g_hard
     always_ff @(posedge core_clk) begin
@@ -233,24 +280,28 @@ module orbg_column_store (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (d_valid_q) begin
-      syndrome_q <= syndrome_next;
-    end
+  // load bus output register and syndrome, loaded only with a valid column
+  logic load_clk;
+
+  orbg_clock_gate u_load_gate (
+    .clk         (core_clk),
+    .enable      (d_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    syndrome_q <= syndrome_next;
+    ld_group <= d_group_q;
+    ld_column <= {column[3], column[2], column[1], column[0]};
   end
 
-  // load bus output register
   always_ff @(posedge core_clk) begin
     if (!pipe_rst_n) begin
       ld_valid <= 1'b0;
     end else begin
       ld_valid <= d_valid_q;
     end
-  end
-
-  always_ff @(posedge core_clk) begin
-    ld_group <= d_group_q;
-    ld_column <= {column[3], column[2], column[1], column[0]};
   end
 
   assign syndrome_valid = done_q;

@@ -5,6 +5,7 @@ module orbg_generator
 ) (
   input  logic                    core_clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    test_start,
   input  logic [1:0]              test_context,
   input  logic [11:0]             test_cap,
@@ -70,7 +71,22 @@ module orbg_generator
   // largest ranks of the batch in the counter, registered from the look-ahead counter
   logic [TILES-1:0][RANK_W-1:0] largest;
 
-  always_ff @(posedge core_clk) begin
+  // The patterns and largest ranks are loaded only in a run, in the replay's load cycle and in a start
+  // cycle, so the pattern bus holds still in between. Every cycle that issues a batch follows a cycle of
+  // a run or a start, and the collector reads the patterns only after a replay load.
+  logic output_load;
+  logic output_clk;
+
+  assign output_load = (state == RUN) || (state == REPLAY_LOAD) || (state == IDLE && test_start);
+
+  orbg_clock_gate u_output_gate (
+    .clk         (core_clk),
+    .enable      (output_load),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     largest <= ahead_largest;
   end
 
@@ -84,7 +100,7 @@ module orbg_generator
       end
     end
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge output_clk) begin
       gen_enable[lane] <= enable[lane];
       for (int port = 0; port < 6; port++) begin
         gen_rank[lane][7*port +: RANK_W] <= rank[lane][RANK_W*port +: RANK_W];

@@ -371,6 +371,7 @@ module orbg_top #(
   ) u_generator (
     .core_clk          (core_clk),
     .rst_n             (test_rst_n),
+    .scan_en           (scan_en),
     .test_start        (test_start),
     .test_context      (test_context),
     .test_cap          (test_cap),
@@ -449,6 +450,7 @@ module orbg_top #(
     orbg_spine_slot u_slot (
       .core_clk         (core_clk),
       .rst_n            (rst_n),
+      .scan_en          (scan_en),
       .pattern_valid    (gen_valid[2*column+1:2*column]),
       .pattern_enable   (gen_enable[2*column+1:2*column]),
       .pattern_rank     (gen_rank[2*column+1:2*column]),

@@ -9,6 +9,7 @@ module orbg_generator_tb #(
 
   logic core_clk = 1'b0;
   logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
 
   always #339 core_clk = !core_clk;
 
@@ -49,6 +50,7 @@ module orbg_generator_tb #(
   ) dut (
     .core_clk(core_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .test_start(test_start),
     .test_context(test_context),
     .test_cap(test_cap),
