@@ -4,6 +4,7 @@ module orbg_egress (
   input  logic         fabric_clk,
   input  logic         fabric_rst_n,
   input  logic         fabric_core_rst_n,
+  input  logic         scan_en,
   input  logic         result_valid,
   output logic         result_ready,
   input  logic [1:0]   result_context,
@@ -51,6 +52,9 @@ module orbg_egress (
   logic         reading;
   logic         fifo_full;
   logic         push;
+  logic         result_clk;
+  logic         hd_clk;
+  logic         flip_clk;
 
   // result hand-over
   assign result_ready = ~busy_q;
@@ -79,16 +83,24 @@ module orbg_egress (
     end
   end
 
-  // while idle these registers follow the collector, so the hand-over does not wait on result_valid
+  // result registers, loaded at the hand-over and shifted while the ranks are read
+  // The data select stays on busy_q, so result_valid reaches only the clock gate.
   // an abandoned decode returns the hard decision, whatever ranks the collector holds
-  always_ff @(posedge core_clk) begin
+  orbg_clock_gate u_result_gate (
+    .clk         (core_clk),
+    .enable      (accept | reading),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     if (~busy_q) begin
       context_q <= result_context;
       count_q <= result_count;
       abandon_q <= result_abandon;
       enable_q <= result_enable & {PORTS{~result_abandon}};
       rank_q <= result_rank;
-    end else if (reading) begin
+    end else begin
       enable_q <= enable_q >> 1;
       rank_q <= rank_q >> 7;
     end
@@ -112,25 +124,34 @@ module orbg_egress (
     position_q <= egress_position;
   end
 
-  always_ff @(posedge core_clk) begin
-    if (first_q) begin
-      hd_q <= egress_hd;
-      code_q <= egress_code;
-      number_q <= egress_number;
-    end
+  // context fields, taken in the cycle after the hand-over
+  orbg_clock_gate u_hd_gate (
+    .clk         (core_clk),
+    .enable      (first_q),
+    .test_enable (scan_en),
+    .gated_clk   (hd_clk)
+  );
+
+  always_ff @(posedge hd_clk) begin
+    hd_q <= egress_hd;
+    code_q <= egress_code;
+    number_q <= egress_number;
   end
 
   // flip one position a cycle, kept apart from the hard decision until the queue write
-  // The select is gated by the flip bit ahead of the shift, so an unused step with an unknown position adds nothing.
-  logic [127:0] flip_select;
+  // The clock runs only on the clear and on a flip, so an unused step with an unknown position adds nothing.
+  orbg_clock_gate u_flip_gate (
+    .clk         (core_clk),
+    .enable      (first_q | flip_q[FLIP_DELAY-1]),
+    .test_enable (scan_en),
+    .gated_clk   (flip_clk)
+  );
 
-  assign flip_select = flip_q[FLIP_DELAY-1] ? (128'd1 << position_q) : 128'd0;
-
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge flip_clk) begin
     if (first_q) begin
       flip_mask_q <= '0;
     end else begin
-      flip_mask_q <= flip_mask_q ^ flip_select;
+      flip_mask_q <= flip_mask_q ^ (128'd1 << position_q);
     end
   end
 
@@ -163,6 +184,7 @@ module orbg_egress (
   ) u_fifo (
     .write_clk   (core_clk),
     .write_rst_n (pipe_rst_n),
+    .scan_en     (scan_en),
     .write_valid (push),
     .write_data  (write_entry),
     .full        (fifo_full),
@@ -179,6 +201,7 @@ module orbg_egress (
   orbg_egress_output u_output (
     .fabric_clk    (fabric_clk),
     .fabric_rst_n  (fabric_rst_n),
+    .scan_en       (scan_en),
     .entry_valid   (entry_valid),
     .entry_pop     (entry_pop),
     .entry_word    (read_entry[127:0]),

@@ -3,6 +3,7 @@ module orbg_egress_fifo #(
 ) (
   input  logic             write_clk,
   input  logic             write_rst_n,
+  input  logic             scan_en,
   input  logic             write_valid,
   input  logic [WIDTH-1:0] write_data,
   output logic             full,
@@ -17,6 +18,7 @@ module orbg_egress_fifo #(
   localparam int INDEX = 2;
 
   logic [DEPTH-1:0][WIDTH-1:0] storage;
+  logic [DEPTH-1:0]            entry_clk;
   logic [INDEX:0]              write_pointer;
   logic [INDEX:0]              write_pointer_next;
   logic [INDEX:0]              write_gray;
@@ -44,9 +46,17 @@ module orbg_egress_fifo #(
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    if (write_enable) begin
-      storage[write_pointer[INDEX-1:0]] <= write_data;
+  // storage, one gated clock per entry
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    orbg_clock_gate u_gate (
+      .clk         (write_clk),
+      .enable      (write_enable && write_pointer[INDEX-1:0] == INDEX'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[entry])
+    );
+
+    always_ff @(posedge entry_clk[entry]) begin
+      storage[entry] <= write_data;
     end
   end
 

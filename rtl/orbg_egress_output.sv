@@ -1,6 +1,7 @@
 module orbg_egress_output (
   input  logic         fabric_clk,
   input  logic         fabric_rst_n,
+  input  logic         scan_en,
   input  logic         entry_valid,
   output logic         entry_pop,
   input  logic [127:0] entry_word,
@@ -26,6 +27,7 @@ module orbg_egress_output (
   logic        beat_done;
   logic        last_done;
   logic        take;
+  logic        beat_clk;
 
   // beat handshakes
   assign beat_done = valid_q & m_axis_tready;
@@ -53,7 +55,14 @@ module orbg_egress_output (
   assign status = {16'd0, number_q, 10'd0, code_q, 3'd0, abandon_q, 4'd0, count_q};
 
   // beats shift down towards the port register
-  always_ff @(posedge fabric_clk) begin
+  orbg_clock_gate u_beat_gate (
+    .clk         (fabric_clk),
+    .enable      (take | beat_done),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     if (take) begin
       beat0_q <= entry_word[63:0];
       beat1_q <= entry_word[127:64];
@@ -61,7 +70,7 @@ module orbg_egress_output (
       abandon_q <= entry_abandon;
       code_q <= entry_code;
       number_q <= entry_number;
-    end else if (beat_done) begin
+    end else begin
       beat0_q <= beat1_q;
       beat1_q <= status;
     end

@@ -11,3 +11,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/orbg_tile.sv" -match "*'scan_in'*"
 
 // the column store names the context of each finished load, which the top does not need because loads follow codeword order
 lint_off -rule UNUSEDSIGNAL -file "*rtl/orbg_top.sv" -match "*'load_done_context'*"
+
+// each entry of the result FIFO is written on a gated clock of its own
+lint_off -rule MULTIDRIVEN -file "*rtl/orbg_egress_fifo.sv" -match "*u_fifo.storage'*"
