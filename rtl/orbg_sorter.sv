@@ -31,11 +31,13 @@ module orbg_sorter (
   logic        ingest_first_q;
   logic        ingest_commit_q;
   logic        ingest_buffer_q;
+  logic        ingest_clk;
   logic [39:0] ingest_magnitude_q;
   logic [31:1] ingest_below_q [LANES];
   logic [3:0]  below [1:BINS-1];
   logic        count_commit_q;
   logic [1:0]  count_ingest_q;
+  logic        count_stage_clk;
   logic [1:0]  count_clear_q;
   logic [3:0]  below_q [1:BINS-1];
   logic [6:0]  count_q [2][BINS];
@@ -43,6 +45,7 @@ module orbg_sorter (
   logic [39:0] head [2];
   logic        head_valid_q;
   logic        head_last_q;
+  logic        head_clk;
   logic        head_buffer_q;
   logic [3:0]  head_group_q;
   logic [39:0] head_q;
@@ -51,6 +54,7 @@ module orbg_sorter (
   logic [2:0]  earlier [LANES];
   logic        place_valid_q;
   logic        place_last_q;
+  logic        place_clk;
   logic        place_buffer_q;
   logic        working_clk;
   logic        working_load;
@@ -69,6 +73,7 @@ module orbg_sorter (
   logic        rank_start;
   logic        write_valid_q;
   logic        write_last_q;
+  logic        write_clk;
   logic        write_table_q;
   logic [3:0]  write_group_q;
   logic [55:0] write_rank_q;
@@ -109,7 +114,16 @@ module orbg_sorter (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // Each stage's data registers are clocked only with the valid bit that goes with them, and hold
+  // their last beat or group in between, which no later stage reads.
+  orbg_clock_gate u_ingest_gate (
+    .clk         (core_clk),
+    .enable      (beat_valid),
+    .test_enable (scan_en),
+    .gated_clk   (ingest_clk)
+  );
+
+  always_ff @(posedge ingest_clk) begin
     ingest_first_q <= beat_first;
     ingest_buffer_q <= beat_context[0];
     for (int lane = 0; lane < LANES; lane++) begin
@@ -153,7 +167,14 @@ module orbg_sorter (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  orbg_clock_gate u_count_stage_gate (
+    .clk         (core_clk),
+    .enable      (ingest_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (count_stage_clk)
+  );
+
+  always_ff @(posedge count_stage_clk) begin
     count_clear_q[0] <= ingest_first_q & ~ingest_buffer_q;
     count_clear_q[1] <= ingest_first_q & ingest_buffer_q;
     below_q <= below;
@@ -263,7 +284,14 @@ module orbg_sorter (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  orbg_clock_gate u_head_gate (
+    .clk         (core_clk),
+    .enable      (rank_active_q),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
     head_buffer_q <= rank_buffer;
     head_group_q <= rank_step_q;
     head_q <= rank_buffer ? head[1] : head[0];
@@ -299,7 +327,14 @@ module orbg_sorter (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  orbg_clock_gate u_place_gate (
+    .clk         (core_clk),
+    .enable      (head_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (place_clk)
+  );
+
+  always_ff @(posedge place_clk) begin
     place_buffer_q <= head_buffer_q;
     place_group_q <= head_group_q;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -333,7 +368,14 @@ module orbg_sorter (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  orbg_clock_gate u_write_gate (
+    .clk         (core_clk),
+    .enable      (place_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     write_table_q <= place_buffer_q;
     write_group_q <= place_group_q;
     write_rank_q <= rank;
