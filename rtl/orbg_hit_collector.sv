@@ -3,6 +3,7 @@ module orbg_hit_collector #(
 ) (
   input  logic                    core_clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    test_start,
   input  logic [1:0]              test_context,
   input  logic [11:0]             test_cap,
@@ -37,6 +38,7 @@ module orbg_hit_collector #(
   logic [DELAY:1][8:0] delay_index;
   logic [DELAY:1]      delay_last;
   logic [TILES-1:0]    hit_q;
+  logic                delay_clk;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -48,7 +50,15 @@ module orbg_hit_collector #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // The line stops once no valid batch is in it, so a valid batch always moves on a running clock.
+  orbg_clock_gate u_delay_gate (
+    .clk         (core_clk),
+    .enable      (gen_batch_valid | (|delay_valid[DELAY-1:1])),
+    .test_enable (scan_en),
+    .gated_clk   (delay_clk)
+  );
+
+  always_ff @(posedge delay_clk) begin
     delay_context <= {delay_context[DELAY-1:1], gen_batch_context};
     delay_index <= {delay_index[DELAY-1:1], gen_batch_index};
     delay_last <= {delay_last[DELAY-1:1], gen_batch_last};
@@ -59,6 +69,7 @@ module orbg_hit_collector #(
   logic [1:0]  current_context;
   logic [11:0] cap;
   logic        written;
+  logic        result_clk;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -68,7 +79,8 @@ module orbg_hit_collector #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // on the result registers' clock, whose enable includes test_start
+  always_ff @(posedge result_clk) begin
     if (test_start) begin
       current_context <= test_context;
       cap <= test_cap;
@@ -137,7 +149,14 @@ module orbg_hit_collector #(
   // result
   // The count of a hit is formed when the replayed batch is captured, from the batch and lane that the
   // halt registered, so that it is not on the path from the hit register.
-  always_ff @(posedge core_clk) begin
+  orbg_clock_gate u_result_gate (
+    .clk         (core_clk),
+    .enable      (test_start | start_q | halt | abandon | capture),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     if (start_q) begin
       result_context <= current_context;
       result_count <= 12'd0;

@@ -77,6 +77,7 @@ module orbg_generator_tb #(
   ) collector (
     .core_clk(core_clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .test_start(test_start),
     .test_context(test_context),
     .test_cap(test_cap),

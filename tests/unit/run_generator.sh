@@ -8,6 +8,7 @@ tiles_list="${*:-6 8 10 12 14 16}"
 
 sources=(
   "$root/rtl/orbg_gen_sequence_pkg.sv"
+  "$root/rtl/orbg_clock_gate.sv"
   "$root/rtl/orbg_gen_table.sv"
   "$root/rtl/orbg_generator.sv"
   "$root/rtl/orbg_hit_collector.sv"
@@ -20,7 +21,8 @@ for tiles in $tiles_list; do
   mkdir -p "$dir"
   verilator --binary --timing --assert -Wno-fatal -j 4 \
     --top-module orbg_generator_tb -GTILES="$tiles" \
-    --Mdir "$dir/obj" -o sim "${sources[@]}" > "$dir/build.log" 2>&1 || {
+    --Mdir "$dir/obj" -o sim "${sources[@]}" \
+    -v "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$dir/build.log" 2>&1 || {
       echo "TILES $tiles: build failed, see $dir/build.log"
       status=1
       continue
