@@ -2,6 +2,7 @@ module orbg_config (
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        pipe_rst_n,
+  input  logic        scan_en,
   input  logic        control_write,
   input  logic [1:0]  control_code,
   input  logic [11:0] control_cap,
@@ -46,6 +47,7 @@ module orbg_config (
   logic        cancel;
   logic        done;
   logic [15:0] column;
+  logic        register_clk;
 
   // the flush is taken a cycle late to keep the reset tree out of the decode, so a packet that ends in
   // the first cycle of a flush still counts, and a read issued in that cycle still gets its write
@@ -92,7 +94,16 @@ module orbg_config (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // Packet fields, control registers and code registers change only on a reset, a control packet, a
+  // column beat or the end of a column write, so they share one gated clock.
+  orbg_clock_gate u_register_gate (
+    .clk         (core_clk),
+    .enable      (~core_rst_n | control_take | column_take | done),
+    .test_enable (scan_en),
+    .gated_clk   (register_clk)
+  );
+
+  always_ff @(posedge register_clk) begin
     if (column_take) begin
       columns_q <= column_data;
       group_q <= column_group;
@@ -136,7 +147,7 @@ module orbg_config (
   assign config_busy = busy_q;
 
   // control registers
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge register_clk) begin
     if (!core_rst_n) begin
       code_q <= 2'd0;
       cap_q <= 12'd3072;
@@ -149,7 +160,7 @@ module orbg_config (
   // code registers
   // written is cleared before the first column of a packet changes, and set only after its last one
   for (genvar code = 0; code < 4; code++) begin : g_code
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge register_clk) begin
       if (!core_rst_n) begin
         n_q[code] <= 8'd128;
         written_q[code] <= 1'b0;

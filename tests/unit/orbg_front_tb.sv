@@ -212,6 +212,7 @@ module orbg_front_tb;
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_n),
     .pipe_rst_n       (pipe_rst_n),
+    .scan_en          (scan_en),
     .control_write    (control_write),
     .control_code     (control_code),
     .control_cap      (control_cap),
