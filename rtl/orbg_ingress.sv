@@ -85,6 +85,7 @@ module orbg_ingress (
   orbg_parser u_parser (
     .core_clk       (core_clk),
     .pipe_rst_n     (pipe_rst_n),
+    .scan_en        (scan_en),
     .head_valid     (head_valid),
     .head_word      (head_word),
     .pop            (pop),

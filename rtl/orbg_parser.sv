@@ -1,6 +1,7 @@
 module orbg_parser (
   input  logic        core_clk,
   input  logic        pipe_rst_n,
+  input  logic        scan_en,
   input  logic        head_valid,
   input  logic [81:0] head_word,
   output logic        pop,
@@ -73,6 +74,8 @@ module orbg_parser (
   logic        final_codeword_beat;
   logic        final_column_beat;
   state_t      state_next;
+  logic        header_clk;
+  logic        beat_clk;
 
   assign data = head_word[63:0];
   assign number = head_word[79:64];
@@ -158,17 +161,20 @@ module orbg_parser (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (codeword_header) begin
+  // header fields
+  orbg_clock_gate u_header_gate (
+    .clk         (core_clk),
+    .enable      (header),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    if (!user) begin
       codeword_n_q <= active_n;
     end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (header) begin
-      column_code_q <= data[9:8];
-      column_n_q <= header_n;
-    end
+    column_code_q <= data[9:8];
+    column_n_q <= header_n;
   end
 
   // sequence counters
@@ -216,7 +222,8 @@ module orbg_parser (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // taken at every header, and read by the context store only after a codeword header
+  always_ff @(posedge header_clk) begin
     open_context <= ingest_q[1:0];
     open_number <= number;
     open_code <= active_code;
@@ -236,7 +243,14 @@ module orbg_parser (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  orbg_clock_gate u_beat_gate (
+    .clk         (core_clk),
+    .enable      (codeword_header | codeword_beat),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     beat_first <= header;
     beat_index <= header ? 4'd0 : index_q[3:0];
     beat_n <= header ? active_n : codeword_n_q;
