@@ -8,6 +8,7 @@ tiles_list="${*:-6 8 10 12 14 16}"
 
 sources=(
   "$root/rtl/orbg_gen_sequence_pkg.sv"
+  "$root/rtl/orbg_clock_gate.sv"
   "$root/rtl/orbg_gen_table.sv"
   "$root/rtl/orbg_clock_gate.sv"
   "$root/rtl/orbg_generator.sv"
