@@ -1013,6 +1013,64 @@ where the tile's own bench loads on about 2%, so the tile's own run
 The goal is a ``[[goal]]`` of the top's sign-off configuration. The tile's
 own figure, measured in the top, must not rise.
 
+Registers that hold between uses are clocked through a clock gate
+(``orbg_clock_gate``, with ``scan_en`` as its test enable) whose enable is the
+valid or load condition of the data that they take. Between uses they keep
+their last value, which nothing reads, so every value that reaches a port is
+as it was. The SRAMs are clocked only in the cycles in which they are
+accessed, because their Liberty charges the clock pin's energy at every edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - Unit
+     - Registers
+     - Clocked in a cycle with
+   * - tile
+     - load group and column
+     - ``ld_valid``
+   * - tile
+     - syndrome and the read ports' one-hot selects
+     - ``pt_valid``
+   * - tile
+     - read data and the second syndrome register
+     - the registered ``pt_valid``
+   * - spine slot
+     - pattern registers of the two tiles
+     - a valid pattern for either tile
+   * - spine slot
+     - load registers
+     - a valid column
+   * - pattern generator
+     - patterns, enables and largest ranks of the batch
+     - a run, a start or the replay's load
+   * - column store
+     - each SRAM's clock
+     - the registered SRAM enable that drives ``ce_in``
+   * - column store
+     - read data, load bus, syndrome, SRAM address and write data
+     - the cycle after a read, a valid column, an access, a write
+   * - sorter
+     - ingest, count, head, place and write stage registers
+     - the valid bit of the data that each stage takes
+   * - egress
+     - each result FIFO entry, the context fields, flip mask, result and
+       output beats
+     - the entry's write, the hand-over, the clear and flips, the rank reads,
+       a take or a beat handshake
+   * - hit collector
+     - batch delay line, result, replay and test-start registers
+     - a valid batch in or entering the line, and a test start, start, halt,
+       abandon or capture
+   * - configuration
+     - column beat fields, control and code registers
+     - the core reset, a control packet, a column beat or the end of a
+       column write
+   * - parser
+     - header and context fields, beat registers to the sorter
+     - a header, a codeword beat
+
 Clocking
 --------
 
@@ -1101,14 +1159,14 @@ tile clock pins and the spine registers and clock gates nearest to the column,
 so that each local tree balances the tiles' own insertion delay against the
 spine registers. The tree builder copies a clock gate where the gate's
 registers lie apart, as the sorter's rank-table gates do, each driving seven
-registers over about 65 um. The SRAM clock pins are taken off before the tree
-and each is hung, through a buffer of its own, on a net of the path from the
-nearest leaf buffer up to the tap. The buffer is tried on each net of that path
-and in ten cells from BUFx4 to BUFx12f at three thresholds, the arrival at the
-SRAM pin is estimated each time, and the pair nearest the registers' mean
-arrival is kept. A step of the local tree is 20 to 30 ps, and the pin's 25 fF
-makes the buffer's delay depend on its cell, so a fixed buffer on the nearest
-net missed the mean by up to 20 ps. The
+registers over about 65 um. Each SRAM is clocked through a clock gate of its
+own. The gates' clock pins are taken off before the tree and each gate is hung
+on a net of the path from the nearest leaf buffer up to the tap. The gate is
+tried on each net of that path and in several sizes and thresholds, the
+arrival at the SRAM pin is estimated at each corner, and the pair nearest the
+registers' mean arrival at both corners is kept. A step of the local tree is
+20 to 30 ps, and the pin's 25 fF makes the driver's delay depend on its cell,
+so a fixed driver on the nearest net missed the mean by up to 20 ps. The
 H-tree gives every column the same cells and the same wire lengths, so the
 columns are balanced by construction. ``fabric_clk`` keeps a tree of the tree
 builder's own.
@@ -1165,8 +1223,10 @@ Each level repairs setup and hold after the clock tree, at global route, and
 in an ECO stage on the routed layout, which is extracted and timed at the slow
 and fast corners and routed again only where cells changed. The tile keeps
 10 ps of setup and of hold, because flat timing reads hold inside a tile 4 to
-6 ps worse than the tile alone. The top keeps 14 ps of hold, because with
-10 ps its ``fabric_clk`` paths read +8.0 ps in flat timing, and 40 ps of
+6 ps worse than the tile alone. The top keeps 11 ps of hold: on the
+endpoints nearest the margin the flow reads at most 2.1 ps more hold slack
+than the sign-off run and flat timing (``make hold-study``, run 012), and the
+top's fast hold is aimed at +8 ps in both. It keeps 40 ps of
 setup, because with 10 ps the generator's rank registers ended between +23
 and +30 ps after routing.
 The ECO stage repairs setup or hold only where the slack, read after its own

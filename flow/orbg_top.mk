@@ -82,7 +82,7 @@ CTS_MACRO_OFFSET := 0
 # timing with the sign-off parasitics, so the top keeps 14 ps. The setup margin of 40 ps keeps the
 # generator's rank registers above the 28.9 ps that run 007 leaves to this release.
 SETUP_MARGIN := 40
-HOLD_MARGIN := 14
+HOLD_MARGIN := 11
 
 # routing
 ROUTE_THREADS := 8

@@ -201,6 +201,7 @@ module orbg_top #(
     .core_clk         (core_clk),
     .core_rst_n       (core_sync_rst_n),
     .pipe_rst_n       (front_rst_n),
+    .scan_en          (scan_en),
     .control_write    (control_write),
     .control_code     (control_code),
     .control_cap      (control_cap),
@@ -400,6 +401,7 @@ module orbg_top #(
   ) u_collector (
     .core_clk          (core_clk),
     .rst_n             (test_rst_n),
+    .scan_en           (scan_en),
     .test_start        (test_start),
     .test_context      (test_context),
     .test_cap          (test_cap),
@@ -495,6 +497,7 @@ module orbg_top #(
     .fabric_clk             (fabric_clk),
     .fabric_rst_n           (fabric_sync_rst_n),
     .fabric_core_rst_n      (fabric_core_rst_n),
+    .scan_en                (scan_en),
     .result_valid           (result_valid),
     .result_ready           (result_ready),
     .result_context         (result_context),

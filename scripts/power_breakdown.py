@@ -339,7 +339,7 @@ class Run:
         self.macro_cells = Counter(self.cells[name][0] for name in self.macros)
 
         # power.macro_mw of the run's configuration and the files that it includes
-        config = repository / "signoff" / f"{folder.name}.toml"
+        config = repository / "signoff" / f"{self.report.get('name', folder.name)}.toml"
         self.limits = config
         self.allowance = {}
         if "power.macro_mw" in notes:
