@@ -291,9 +291,9 @@ not written issues no batch, keeps ``gen_release`` high and gets its result
 The reset leaves the generator idle with ``gen_release`` high and ``gen_busy``
 low, so the first load after a reset never waits at group 8. While the
 generator is idle, after a reset, a cap end, a replay or a code that is not
-written, the look-ahead counter addresses batch 0. The largest ranks of batch 0
-are then in place for a test start in the first idle cycle, whatever the
-previous codeword's last batch was.
+written, the look-ahead counter addresses batch 0. The largest ranks are
+loaded from it in the start cycle, so they are those of batch 0 when the first
+batch is issued, whatever the previous codeword's last batch was.
 
 Hit and replay
 ~~~~~~~~~~~~~~

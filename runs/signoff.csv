@@ -1,16 +1,16 @@
 name,figure,value
-orbg_tile,cell_area_um2,1993.51
+orbg_tile,cell_area_um2,2004.85
 orbg_tile,core_area_um2,3045.7
 orbg_tile,die_area_um2,3288.78
 orbg_tile,excepted_endpoints,0
 orbg_tile,exceptions,2
-orbg_tile,hold_slack_ns,0.011706
+orbg_tile,hold_slack_ns,0.010754
 orbg_tile,period_ns,0.678
-orbg_tile,power_mw,1.30307
-orbg_tile,setup_slack_ns,0.037022
-orbg_tile,synth_cells,9343
-orbg_tile,timed_endpoints,9644
-orbg_tile,wire_length_um,97094.1
+orbg_tile,power_mw,1.20759
+orbg_tile,setup_slack_ns,0.054607
+orbg_tile,synth_cells,9350
+orbg_tile,timed_endpoints,9650
+orbg_tile,wire_length_um,100683
 orbg_top,bench_cycles_per_codeword,48
 orbg_top,cell_area_um2,9429.6
 orbg_top,core_area_um2,59988.4
