@@ -1009,6 +1009,12 @@ where the tile's own bench loads on about 2%, so the tile's own run
    * - goal
      - at most 72.39 mW
      - 90% of the reference, on the same workload and corner
+   * - one tile in the top, release 1.3
+     - 1.1610 mW
+     - 16 copies from 1.120 to 1.161 mW, run 013
+   * - top at sign-off, release 1.3
+     - 48.79 mW
+     - run 013, 2.95 nJ a codeword
 
 The goal is a ``[[goal]]`` of the top's sign-off configuration. The tile's
 own figure, measured in the top, must not rise.
