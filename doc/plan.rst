@@ -1161,12 +1161,17 @@ spine registers. The tree builder copies a clock gate where the gate's
 registers lie apart, as the sorter's rank-table gates do, each driving seven
 registers over about 65 um. Each SRAM is clocked through a clock gate of its
 own. The gates' clock pins are taken off before the tree and each gate is hung
-on a net of the path from the nearest leaf buffer up to the tap. The gate is
-tried on each net of that path and in several sizes and thresholds, the
-arrival at the SRAM pin is estimated at each corner, and the pair nearest the
-registers' mean arrival at both corners is kept. A step of the local tree is
-20 to 30 ps, and the pin's 25 fF makes the driver's delay depend on its cell,
-so a fixed driver on the nearest net missed the mean by up to 20 ps. The
+on a net of the paths from the four nearest leaf nets up to their taps. Only
+the nets with a pin within 40 um of the gate are tried, because the placement
+estimate of a longer wire puts the SRAM pin several picoseconds early. The gate
+is tried on each such net and in several sizes and thresholds, the arrival at
+the SRAM pin is estimated at each corner, and the pair nearest the registers'
+mean arrival at both corners is kept. The choice is then made again for every
+gate with the other gates in place, since a gate hung later on the same net
+delays the earlier ones. A step of the local tree is 20 to 30 ps, and the
+pin's 25 fF makes the driver's delay depend on its cell, so a fixed driver on
+the nearest net missed the mean by up to 20 ps, and the path of the nearest
+leaf alone left one pin 11 ps late. The
 H-tree gives every column the same cells and the same wire lengths, so the
 columns are balanced by construction. ``fabric_clk`` keeps a tree of the tree
 builder's own.

@@ -47,10 +47,11 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
   -apply_ndr $::env(CTS_NDR)
 
 # macro clock pins onto the register tree
-# Each macro gets a buffer of its own on a net of the tree that feeds the nearest leaf buffer, so that
-# its pin load stays off the registers' clock slew, or a macro behind a clock gate of its own hangs the
-# gate there. Of the nets from that leaf up to the root, it takes the one that puts the macro pin nearest
-# CTS_MACRO_OFFSET from the mean of the registers.
+# Each macro gets a buffer of its own on a net of the register tree near it, so that its pin load stays
+# off the registers' clock slew, or a macro behind a clock gate of its own hangs the gate there. The nets
+# tried are those of the paths from the four nearest leaf nets up to the tap, and of them only the nets
+# with a pin near the macro's driver. The pair of net and cell whose larger miss of the registers' mean
+# plus CTS_MACRO_OFFSET at the two corners is least is kept.
 proc leaf_nets {root} {
   set leaves {}
   set nets [list $root]
@@ -84,8 +85,24 @@ proc driver {net} {
   return ""
 }
 
-proc arrival {iterm} {
-  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+proc distance {iterm x y} {
+  lassign [$iterm getAvgXY] found px py
+  return [expr {abs($px - $x) + abs($py - $y)}]
+}
+
+# nets from a leaf up to the tap
+proc path_to_tap {net} {
+  set path {}
+  while {1} {
+    set source [driver $net]
+    if {$source eq "" || [$net isDoNotTouch]} break
+    lappend path $net
+    set input [[$source getInst] findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+    if {[driver $net] eq ""} break
+  }
+  return $path
 }
 
 # rising arrival of a clock at a pin at one corner, midway between the early and the late one
@@ -104,18 +121,35 @@ if {[llength $macro_clocks]} {
   estimate_parasitics -placement
 }
 set dbu [$block getDbUnitsPerMicron]
+set hung {}
 foreach entry $macro_clocks {
   lassign $entry iterm root macro_pin
   lassign [$iterm getAvgXY] found x y
-  set best ""
+
+  # nearest leaf nets
+  set leaves {}
   foreach net [leaf_nets $root] {
     set source [driver $net]
     if {$source eq ""} continue
-    lassign [$source getAvgXY] found dx dy
-    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+    lappend leaves [list $net [distance $source $x $y]]
+  }
+  set leaves [lrange [lsort -integer -index 1 $leaves] 0 3]
+  set best [lindex $leaves 0 0]
+
+  # candidate nets
+  # A net counts as near when one of its pins lies within 40 um of the macro's driver, because the
+  # placement estimate of a longer wire to the gate put the pin up to 5.5 ps early against the routed one.
+  set reach [expr {40 * $dbu}]
+  set candidates {}
+  foreach leaf $leaves {
+    foreach net [path_to_tap [lindex $leaf 0]] {
+      if {$net in $candidates} continue
+      set nearest ""
+      foreach pin [$net getITerms] {
+        set length [distance $pin $x $y]
+        if {$nearest eq "" || $length < $nearest} { set nearest $length }
+      }
+      if {$net eq $best || $nearest <= $reach} { lappend candidates $net }
     }
   }
 
@@ -145,22 +179,7 @@ foreach entry $macro_clocks {
     dict set aim $corner [expr {$total / [llength $registers] + $::env(CTS_MACRO_OFFSET)}]
   }
 
-  # the nets of the path from that leaf up to the root
-  set candidates {}
-  set net $best
-  while {1} {
-    set source [driver $net]
-    if {$source eq "" || [$net isDoNotTouch]} break
-    lappend candidates $net
-    set input [[$source getInst] findITerm A]
-    if {$input eq "NULL"} break
-    set net [$input getNet]
-    if {[driver $net] eq ""} break
-  }
-
-  # The macro's own buffer is placed first. Its input is then tried on each net of the path, and the
-  # buffer in each of the given cells, with the arrival at the macro pin read each time, because one
-  # step of the tree is 20 to 30 ps and the buffer's delay into the pin varies with the cell and the wire.
+  # macro driver on the nearest leaf
   # A macro's clock gate loads the tree no more than a register does, so the gate takes the net itself
   # and the given cells are its own sizes.
   $iterm connect $best
@@ -175,34 +194,48 @@ foreach entry $macro_clocks {
     set driver_inst [$block findInst [get_full_name $buffer]]
     set driver_input [$driver_inst findITerm A]
   }
-  set chosen ""
-  foreach net $candidates {
-    $driver_input disconnect
-    $driver_input connect $net
-    foreach cell $::env(CTS_MACRO_BUFFER) {
-      $driver_inst swapMaster [[ord::get_db] findMaster $cell]
-      estimate_parasitics -placement
-      set reached {}
-      set miss 0.0
-      foreach corner $::env(CORNERS) {
-        set arrival [corner_arrival [get_pins $macro_pin] $clock_name $corner]
-        lappend reached [format "%.1f" $arrival]
-        set miss [expr {max($miss, abs($arrival - [dict get $aim $corner]))}]
-      }
-      if {$chosen eq "" || $miss < $chosen_miss} {
-        set chosen [list $net $cell]
-        set chosen_arrival $reached
-        set chosen_miss $miss
+  lappend hung [list $macro_pin $driver_inst $driver_input $candidates $clock_name $aim]
+}
+
+# net and cell of each macro driver
+# Each driver input is tried on each candidate net, and the driver in each of the given cells, with the
+# arrival read at the macro pin, because one step of the tree is 20 to 30 ps and the driver's delay into
+# the pin varies with the cell and the wire. The choice is made a second time with every driver in place,
+# because a driver hung later on the same net delayed an earlier macro by up to 3.4 ps.
+foreach round {1 2} {
+  foreach entry $hung {
+    lassign $entry macro_pin driver_inst driver_input candidates clock_name aim
+    set chosen ""
+    foreach net $candidates {
+      $driver_input disconnect
+      $driver_input connect $net
+      foreach cell $::env(CTS_MACRO_BUFFER) {
+        $driver_inst swapMaster [[ord::get_db] findMaster $cell]
+        estimate_parasitics -placement
+        set reached {}
+        set miss 0.0
+        foreach corner $::env(CORNERS) {
+          set arrival [corner_arrival [get_pins $macro_pin] $clock_name $corner]
+          lappend reached [format "%.1f" $arrival]
+          set miss [expr {max($miss, abs($arrival - [dict get $aim $corner]))}]
+        }
+        puts [format "cts: round %d %s tried %s on %s, estimated %s ps, miss %.1f ps" $round $macro_pin \
+          $cell [$net getName] $reached $miss]
+        if {$chosen eq "" || $miss < $chosen_miss} {
+          set chosen [list $net $cell]
+          set chosen_arrival $reached
+          set chosen_miss $miss
+        }
       }
     }
+    lassign $chosen net cell
+    $driver_input disconnect
+    $driver_input connect $net
+    $driver_inst swapMaster [[ord::get_db] findMaster $cell]
+    puts [format "cts: round %d %s clock behind %s (%s) on %s, aim %s ps, estimated %s ps at corners %s" $round \
+      $macro_pin [$driver_inst getName] $cell [$net getName] [lmap corner $::env(CORNERS) {format %.1f [dict get $aim $corner]}] \
+      $chosen_arrival $::env(CORNERS)]
   }
-  lassign $chosen net cell
-  $driver_input disconnect
-  $driver_input connect $net
-  $driver_inst swapMaster [[ord::get_db] findMaster $cell]
-  puts [format "cts: %s clock behind %s (%s) on %s, aim %s ps, estimated %s ps at corners %s" $macro_pin \
-    [$driver_inst getName] $cell [$net getName] [lmap corner $::env(CORNERS) {format %.1f [dict get $aim $corner]}] \
-    $chosen_arrival $::env(CORNERS)]
 }
 
 # constraints again with the tree

@@ -72,7 +72,7 @@ CTS_DETACHED_PIN := clk
 # hung on the tree, and the gate itself drives the SRAM's clock pin of about 25 fF. With a buffer ahead
 # of an ICGx1 the pins came 50 to 80 ps after the registers' mean even on the tap nets, so the gate takes
 # the tree net directly, and the cells tried for the SRAM's clock driver are the gate's sizes. Each is
-# tried on each net of the path, with the arrival read at the SRAM's pin.
+# tried on each net near the gate, with the arrival read at the SRAM's pin.
 CTS_MACRO_BUFFER := ICGx2_ASAP7_75t_SL ICGx1_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL \
   ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R
 CTS_MACRO_OFFSET := 0
