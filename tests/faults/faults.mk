@@ -8,7 +8,7 @@ ifndef LEVEL
 # and extract their own where it is not (as in a copy without the sign-off folder), so the fault goes
 # into whichever file they will read, extracted first if need be.
 slow-tile-output: $(call flat_spef,orbg_tile,SS)
-	python3 tests/faults/spef_net.py $< hit 100 10
+	python3 tests/faults/spef_net.py $< hit 1000 100
 
 late-tile-clock: $(call flat_spef,orbg_top,FF)
 	python3 tests/faults/spef_net.py $< 'gen_tile[3].u_tile:core_clk' 30 1
