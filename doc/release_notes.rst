@@ -1,6 +1,43 @@
 Release notes
 =============
 
+Release 1.3 (not yet released)
+------------------------------
+
+Release 1.3 is a power recovery at the same clock, on a base that holds release 1.2.1's change of
+function in the RTL. It is laid out at commit b39203f, and its tile is recorded, but its top's
+``--record`` run ended on one planted fault that the new layout no longer catches (run 013), and no
+``--release`` run has been made, so release 1.3 is not signed off and release 1.2.1 stays the
+signed-off release.
+
+What changed and why:
+
+* Base: the cap change of release 1.2.1 is in the RTL, model, vectors and testbench, and the patches
+  and the patched copy have left the build. The top's slow setup returns to +69.2 ps at sign-off
+  (run 012), where release 1.2.1 left +28.2 ps.
+* Power is now judged with each tile counted at its power in the top's own workload (1.892 mW on the
+  base), where the tile's own run (1.303 mW) loads it on about 2% of its cycles. The base's 80.44 mW
+  is the reference and 72.39 mW the goal (specification, Power).
+* Every register that holds between uses is clocked through a gate enabled by the condition under
+  which it takes data: in the tile the load, pattern and read data registers, at the top the spine
+  slots' buses, the generator's outputs, the column store, sorter, egress, collector, configuration
+  and parser. Each SRAM is clocked only in the cycles in which it is accessed, because its Liberty
+  charges the clock pin's energy at every edge. Nothing changes at the ports.
+* The top's hold margin is 11 ps instead of 14, from the measured difference between the flow's hold
+  slack and sign-off's and flat timing's on the same endpoints (run 012).
+* The metal-only flow takes a change as a patch file, tried on the new top with a stand-in patch.
+
+Figures at a glance (run 013): the top's sign-off power is 48.71 mW on the workload at the typical
+corner, 39% under the reference, and a tile in the top draws 1.161 mW. The energy per codeword falls
+from 4.87 to 2.95 nJ.
+
+Known limits:
+
+* The top's largest clock insertion is 365.4 ps, over the 360 ps aimed at, and two placements differ
+  by 10.3 ps, over the 10 ps aimed at.
+* One mutant of a tile's read data register bit survives the benches (29 of 30 caught).
+* Those of release 1.2, apart from the setup margin of release 1.2.1's change.
+
 Release 1.2.1
 -------------
 

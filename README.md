@@ -9,7 +9,7 @@ two levels: a hardened test tile (`orbg_tile`, a 128 x 16 register file with six
 hit logic) placed sixteen times, and the top (`orbg_top`) with the ingress, configuration, sorter,
 four SRAMs, pattern generator, hit collector and egress.
 
-![orbg_top, routed, 500.3 x 250.6 um, run 010](doc/images/orbg_top.png)
+![orbg_top, routed, 500.3 x 250.6 um, release 1.3, run 013](doc/images/orbg_top.png)
 
 **Status: release 1.2.1, commit 1e1b607, is the signed-off release. Release 1.3, a power recovery at
 the same clock, is in progress on main and not signed off.** Release 1.2 is release 1.1 with spare
@@ -21,54 +21,52 @@ release 1.2 drops it. Both levels of both releases give SIGNOFF PASS in `--relea
 011). The release notes are in doc/release_notes.rst.
 
 Release 1.3's base holds that change in the RTL, model, vectors and testbench, which equals the locked
-testbench, and is laid out with the flow unchanged (run 012). Its tile is release 1.2's, and gives
-SIGNOFF PASS (29 passed). Its top passes every check but `record`, which still holds release 1.2's
-figures: setup +69.2 ps and hold +13.5 ps at sign-off, where release 1.2.1 had +28.2 ps of setup. The
-top's sign-off now counts each of the 16 tiles at the power of a tile measured in the top's own
-workload, 1.8916 mW, where the tile's own run gives 1.303 mW. With that, the top reads 80.44 mW on the
-workload at the typical corner, the reference of release 1.3, whose goal is 72.39 mW (specification,
-Power).
+testbench (run 012). The top's sign-off now counts each of the 16 tiles at the power of a tile measured
+in the top's own workload, where the tile's own run loads it on about 2% of its cycles. With the tiles
+so counted, the base reads 80.44 mW on the workload at the typical corner, the reference of release
+1.3, whose goal is 72.39 mW (specification, Power). Release 1.3 clocks every register that holds
+between uses, in the tiles and at the top, and each SRAM, only in the cycles in which it takes data,
+and reads 48.71 mW, 39% under the reference, with a tile in the top at 1.161 mW where it drew
+1.892 mW (run 013). At commit b39203f the tile gives SIGNOFF PASS with `--record`, and the top's `--record` run passes every check but `faults`, where the planted slow tile output no longer fails flat timing on this layout; the fault is strengthened and passes in a run of its own (run 013). The
+`--release` runs, `make signoff` on a clean checkout and the timing of CI are still to come, so release
+1.3 is not signed off.
 
 ## Targets and results
 
-Every figure comes from run 010 on the layouts of release 1.2, unless a row names run 011 (release
-1.2.1), which leaves the tile and every other figure as they are. Flat timing and the clock report use
-the sign-off command's parasitics.
+Every figure comes from run 013 on the layouts of release 1.3 (commit b39203f), which are
+recorded but not yet released. The figures of the signed-off releases 1.2 and 1.2.1 are in the release
+notes and runs 010 and 011. Flat timing and the clock report use the sign-off command's parasitics.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 678 ps, slack >= 0 | tile +37.0 ps, top +53.1 ps (sign-off), flat +36.6 ps (inside a tile); release 1.2.1: top +28.2 ps, flat +27.8 ps; release 1.3's base: top +69.2 ps | 010, 011, 012 |
-| hold at FF | slack >= 0, top aimed at +8 ps | tile +11.7 ps, top +17.2 ps (sign-off), flat +11.7 ps | 010 |
-| fabric clock, 491.52 MHz | 2,034 ps | setup +361.9 ps (slow), hold +17.7 ps (fast), flat | 010, flat timing |
-| shift mode, both clocks | 10 ns | setup +299.4 ps at the slow corner, hold +11.7 ps at the fast corner (flat) | 010, flat timing |
-| register-file read, one cycle | slack >= 0 | +36.6 ps (flat, slow) | 010, flat timing |
-| early stop, at most 7 cycles | 7 registers, slack >= 0 | 7 registers, +132.6 ps (flat, slow); the collector's assertion holds in every run | 010, testbench |
-| throughput | 48 core cycles a codeword | 48.00 | test=workload, 010 |
-| results bit-exact against the model | every result | every bench run passes on the RTL and at gate level, and in the four-state simulator | 010 (bench, gatesim), tb/README.rst |
-| each reset alone and together | minimum length, each cycle of both crossings, random start | swept in test=core_reset, test=fabric_reset and test=both_resets | 010 |
-| SLVT share | at most 25% of cells | tile 2.7%, top 9.5% of the routed cells without fill and taps, spares included | 010 |
-| tile utilization | 64% | 64.1% placed, spares included | check-tile, 010 |
-| tile outline | near-square, pins on the spine edge, M1 to M6, at most 3,300 um2 | 57.456 x 57.240 um (3,288.78 um2), every pin south, signals to M6 | check-tile, 010 |
-| top outline | about 2:1, channels at most 10 um, at most 125,500 um2 | 500.256 x 250.560 um (1.997, 125,344 um2), 14 channels of 4.32 um | check-top, 010 |
-| static IR drop | tile 1%, top 2% (1.8% aimed at), 3% together | sign-off: tile 0.23%, top 1.74%; split: top 1.21% and 1.13%, tile 0.27%, at most 0.52% at a tile | 010, make ir-split |
-| clock-pin slew at TT | 60 ps | tile 27.7 ps, top 29.7 ps | 010 |
-| clock insertion delay, slow | 400 ps, 360 ps aimed at | core_clk 350.0 ps, fabric_clk 223.0 ps; tile alone 137.0 ps | 010, make clocks |
-| clock skew, slow and fast | tile 30 ps, top 60 ps, tiles within 30 ps of the top | tile 12.9 ps, top 26.6 ps, tiles -12.6 to +0.7 ps | 010, make clocks |
-| clock structure stable | two placements within 10 ps | 342.6 and 346.7 ps at densities 0.50 and 0.55 | make clocks-stability, 010 |
-| SRAM clock pins | at the top's mean, within 10 ps | -5.3 to +7.3 ps at both corners | 010, make clocks |
-| global route of the top | no overflow | 0 gcell edges over | 010 |
-| scan chains | at most 1,200 flops | tile 3 of 798, top 65 of at most 933; every chain shifts end to end | check, shift |
-| spare cells | about 1% of the cell area, every spine cell within 25 um of a group | top 1,008 in 72 groups (1.1%, farthest cell 24.1 um), tile 168 in 12 (0.9%, 11.5 um); each in place after the repairs | 010, final stage |
-| power, workload at TT | release 1.3: at most 72.39 mW, 90% of its base | release 1.2.1: 72.3 mW with the tiles at their own run's 1.303 mW; release 1.3's base: 80.44 mW with the tiles at 1.8916 mW, measured in the top | 011, 012 |
-| placed cells | about 290,000 | 238,816 (top 67,776 and 16 tiles of 10,690), spares included | 010 |
-| mutants | 26 of 30, 14 of 20 control | tile 30 and 20, top 30 and 19 | 010 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | 010 |
-| equivalence | proved | RTL to synthesis to routed netlist after the ECO stage at both levels, and by the sign-off command | make equiv-tile, equiv-top, 010 |
-| DRC, LVS | no class of error beyond a stock block's | both levels pass | 010 |
-| faults of the project's checks | each caught | tile 5 of 5, top 9 of 9; the ECO stage fails on a tightened clock, the spare check on a moved spare; release 1.2.1: the map fails with every NOR-capable spare used (1 of 1) | 010, 011 |
-| metal-only change | no cell added, removed or moved, M5 to M9 and V4 to V9 unchanged, equivalent to the patched RTL | frozen 18 of 18, 43 nets rerouted on V1 to M4; equiv and rtl pass, and the project's proof of the patched netlist | 011 |
-| changed paths, by name | slack >= 0, slew within 320 ps | slow setup +17.8 ps (`head_word_q[18]` to `u_config.cap_q[0]` through the limit test and spares), data pins at least +28.8 ps (`_47714_/A3`); fast hold +51.0 ps; largest slew 240.2 ps | 011, flow's extraction |
-| cap cases | 3,073 and 4,095 fail on release 1.2's RTL and pass on the patch, the others pass on both | as stated (make eco-bench-base, eco-bench at commit 1e1b607); in the RTL and test=caps from release 1.3 | 011, 012 |
+| core clock, setup at SS 0.63 V 100 C | 678 ps, slack >= 0, flow margins tile 10 ps, top 40 ps | tile +54.6 ps, top +62.0 ps (sign-off); flow tile +37.8 ps, top +53.2 ps; flat +52.5 ps (inside a tile) | 013 |
+| hold at FF | slack >= 0, top at least +8 ps | tile +10.8 ps, top +10.5 ps (sign-off), flat +10.5 ps | 013 |
+| fabric clock, 491.52 MHz | 2,034 ps | setup +413.4 ps (slow), hold +15.7 ps (fast), flat | 013, flat timing |
+| shift mode, both clocks | 10 ns | setup +216.1 ps at the slow corner, hold +10.5 ps at the fast corner (flat) | 013, flat timing |
+| register-file read, one cycle | slack >= 0 | +52.5 ps (flat, slow) | 013, flat timing |
+| early stop, at most 7 cycles | 7 registers, slack >= 0 | 7 registers, +98.5 ps (flat, slow); the collector's assertion holds in every run | 013, testbench |
+| throughput | 48 core cycles a codeword | 48.00 | test=workload, 013 |
+| results bit-exact against the model | every result | every bench run passes on the RTL and at gate level, and in the four-state simulator | 013 (bench, gatesim), make reset-xcheck |
+| each reset alone and together | minimum length, each cycle of both crossings, random start | swept in test=core_reset, test=fabric_reset and test=both_resets | 013 |
+| power, workload at TT | release 1.3: at most 72.39 mW, 90% of its base | 48.71 mW with each tile at 1.1610 mW as measured in the top (base 80.44 mW, run 012); 2.95 nJ a codeword | 013 |
+| SLVT share | at most 25% of cells, not above release 1.2's | tile 2.7%, top 7.3% of the routed cells without fill and taps (release 1.2: 2.7% and 9.5%) | 013 |
+| tile utilization | 64% | 64.2% placed, spares included | check-tile, 013 |
+| tile outline | near-square, pins on the spine edge, M1 to M6, at most 3,300 um2 | 57.456 x 57.240 um (3,288.78 um2), every pin south, signals to M6 | check-tile, 013 |
+| top outline | about 2:1, channels at most 10 um, at most 125,500 um2 | 500.256 x 250.560 um (1.997, 125,344 um2), 14 channels of 4.32 um | check-top, 013 |
+| static IR drop | tile 1%, top 2% (1.8% aimed at), 3% together | sign-off: tile 0.32%, top 1.08%; split: top 0.95% and 0.84%, tile 0.38% and 0.44%, at most 0.55% at a tile | 013, make ir-split |
+| clock-pin slew at TT | 60 ps | tile 27.4 ps, top 37.4 ps | 013 |
+| clock insertion delay, slow | 400 ps, 360 ps aimed at | core_clk 365.4 ps, fabric_clk 243.7 ps; tile alone 139.0 ps | 013, make clocks |
+| clock skew, slow and fast | tile 30 ps, top 60 ps, tiles within 30 ps of the top | tile 10.4 ps, top 42.7 ps, tiles -19.1 to +7.7 ps | 013, make clocks |
+| clock structure stable | two placements within 10 ps | 354.9 and 365.2 ps at densities 0.50 and 0.55, 10.3 ps apart: missed | make clocks-stability, 013 |
+| SRAM clock pins | at the top's mean, within 10 ps | -1.1 to +8.5 ps at both corners | 013, make clocks |
+| scan chains | at most 1,200 flops | tile 3 of 798, top 17 of at most 933; every chain shifts end to end | check, shift, 013 |
+| spare cells | about 1% of the cell area, every spine cell within 25 um of a group | top 1,008 in 72 groups (farthest cell 24.2 um), tile 168 in 12 (11.5 um); each in place after the repairs | 013, final stage |
+| placed cells | about 290,000 | 238,625 (top 64,497 and 16 tiles of 10,883), spares included | 013 |
+| mutants | 26 of 30, 14 of 20 control | tile 30 and 20, top 29 and 19 | 013 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | 013 |
+| equivalence | proved | RTL to synthesis to routed netlist after the ECO stage at both levels, and by the sign-off command | make equiv-tile, equiv-top, 013 |
+| DRC, LVS | no class of error beyond a stock block's | both levels pass | 013 |
+| metal-only flow | a patch maps onto spares and routes on M2 to M4 with M5 and up held | stand-in of 4 gates: frozen 18 of 18, equiv 6 of 6, 8 nets rerouted | make eco-standin, 012 |
 
 The planned size of 290,000 is not reached even at the largest accepted `TILES` of 16, so the
 specification corrects it (Sizing); nothing was padded or cut.
@@ -149,22 +147,25 @@ and equivalence tools, their versions and which of them runs each step are liste
 
 ## Open
 
-- Release 1.3's power goal (72.39 mW at sign-off, 90% of its base's 80.44 mW) is not reached yet, and
-  release 1.3 is not signed off. The base's top still fails the `record` check against release 1.2's
-  figures until release 1.3 is recorded.
-- Release 1.2.1 left the top's slow setup at +28.2 ps at sign-off, under the flow's 40 ps margin.
-  Release 1.3's base, with the change in the RTL, gives +69.2 ps (run 012).
+- Release 1.3 is recorded but not released: its `--release` runs, `make signoff` on a clean checkout
+  and a timed CI run are still to come.
+- The clock structure is stable to 10.3 ps between placements at densities 0.50 and 0.55, against the
+  10 ps aimed at, since the SRAM clock gates of release 1.3 hang on the nearest paths of the tree. The
+  top's largest insertion is 365.4 ps against the 360 ps aimed at and the 400 ps limit.
+- One of the top's 30 mutants over all modules survives in release 1.3: a bit of a tile's read data register
+  (`gen_tile[10].u_tile.column_q[83]`) stuck at 0, which no bench run shows at that tile and port. The
+  bar of 26 of 30 is met, and the survivor stays listed as a miss of the bench.
 - One of the top's 20 control mutants survives: one spine slot's reset synchronizer stuck released. It
   reaches no output, because every register that the slot reset clears is also cleared at its source
   (specification, Resets), so it stays listed as a miss of the bench.
-- The top's static drop at sign-off is 1.74% against the 1.8% aimed at and the 2% limit, with the peak
-  at the centre of an SRAM.
+- The top's static drop at sign-off is 1.08% against the 1.8% aimed at and the 2% limit, with the peak
+  at an SRAM.
 - One outcome of a configuration packet waiting at a fabric reset (the column packet in effect and the
   control packet behind it lost) needs the reset in a one-cycle window and was not reached by the
   bench (tb/README.rst).
 - CI takes 31 minutes on an idle machine (release 1.2.1), just over the 30 aimed at, almost all of it
   in the top's mutants. It has not been timed since release 1.3's base changed its steps.
-- The hold cells of the top (5,498, 0.20 mW) mostly serve scan inputs between flip-flops whose capture
+- The hold cells of the top (4,751, 0.18 mW in release 1.3) mostly serve scan inputs between flip-flops whose capture
   clock arrives later, because the chains are stitched by place before the clock tree (run 012). The
   chains are not restitched by clock arrival.
 - The SRAM has a typical-corner view only, so paths that touch it, and the top's power and drop, are
