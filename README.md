@@ -92,7 +92,9 @@ idle machine (run 011). The lane of the top's function checks (lock, design, ben
 whole top) took all of that time, most of it in the mutants, while the other two lanes, the benches
 (424 s) and the flow with its checks (580 s), ended long before. Since release 1.3's base, CI no longer
 runs the patched copy's bench and the base top's equivalence and route check, and runs the stand-in
-trial (about 160 s) and the tile power check instead. It has not been timed on this commit.
+trial (about 160 s) and the tile power check instead. On a clean clone of commit 66d30a0 (release
+1.3's base, run 012) it passed 26 of 26 in 2,450 s while other runs shared the machine; it has not
+been timed on release 1.3's final layout.
 
 `make tile` and `make top` build the layouts from the RTL. The metal-only flow makes a late change on
 a routed layout's spares from a patch file (`ECO_STAGE`, `ECO_PATCH`, doc/metal_changes.rst); `make
