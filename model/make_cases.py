@@ -469,6 +469,90 @@ def lane_cover(lane=0, tiles=16):
     return chosen
 
 
+def first_full_queries(tiles=16):
+    """For each lane, the first query whose pattern has six flips, so that it uses every read port."""
+    queries = {}
+    for query, pattern in enumerate(SEQUENCE, 1):
+        if len(pattern) == 6:
+            queries.setdefault((query - 1) % tiles, query)
+    return [queries[lane] for lane in range(tiles)]
+
+
+def lane_bit_codeword(rng, columns, positions, query):
+    """LLRs of a codeword of `columns` whose first hit is `query`, with rank p[j] of its pattern at
+    positions[j], else None. Ranks up to the pattern's largest get the magnitudes 1 and up, so that
+    the ranking is exact, and every other position a larger one."""
+    pattern = SEQUENCE[query - 1]
+    top = pattern[-1]
+    others = [p for p in range(POSITIONS) if p not in positions]
+    rng.shuffle(others)
+    order = [None] * (top + 1)
+    for rank, position in zip(pattern, positions):
+        order[rank] = position
+    for rank in range(top + 1):
+        if order[rank] is None:
+            order[rank] = others.pop()
+    magnitudes = [rng.randint(top + 2, 32) for _ in range(POSITIONS)]
+    for rank, position in enumerate(order):
+        magnitudes[position] = rank + 1
+    bits = random_codeword(rng, columns, POSITIONS)
+    for position in positions:
+        bits[position] ^= 1
+    llrs = signed_llrs(rng, magnitudes, bits, POSITIONS)
+    assert [rank_table(llrs, POSITIONS)[rank] for rank in pattern] == list(positions)
+    if decode(llrs, columns, POSITIONS, MAX_CAP, 1)[1:] == (query, 0):
+        return llrs
+    return None
+
+
+def lane_bits(stimulus, codes=(0, 1), tiles=16):
+    """Two hits in every lane on six-flip patterns, whose columns on each read port together have every
+    bit set, so that each bit of each port's column decides a hit in every lane."""
+    rng = stimulus.rng
+    queries = first_full_queries(tiles)
+    plans = [(lane, half) for lane in range(tiles) for half in range(2)]
+    share = len(plans) // len(codes)
+    covered = set()
+    for index, code in enumerate(codes):
+        group = plans[index * share:(index + 1) * share]
+        for _ in range(ATTEMPTS):
+            columns = random_columns(rng, POSITIONS)
+            free = list(range(POSITIONS))
+            rng.shuffle(free)
+            places = {}
+            for lane in sorted({lane for lane, _ in group}):
+                # the second hit's column on each port has every bit that the first one's lacks
+                first = [free.pop() for _ in range(6)]
+                second = [free.pop() for _ in range(6)]
+                for a, b in zip(first, second):
+                    columns[a] = rng.getrandbits(ROWS)
+                    columns[b] = (~columns[a] | rng.getrandbits(ROWS)) & 0xFFFF
+                places[(lane, 0)], places[(lane, 1)] = first, second
+            if column_rank(columns) != ROWS:
+                continue
+            words = []
+            for lane, half in group:
+                for _ in range(ATTEMPTS // 10):
+                    llrs = lane_bit_codeword(rng, columns, places[(lane, half)], queries[lane])
+                    if llrs is not None:
+                        break
+                else:
+                    break
+                words.append(llrs)
+            if len(words) == len(group):
+                break
+        else:
+            raise RuntimeError("no columns give every lane two six-flip hits")
+        stimulus.code(code, POSITIONS, columns)
+        stimulus.control(code, MAX_CAP)
+        for (lane, half), llrs in zip(group, words):
+            stimulus.codeword(llrs, expect=(queries[lane], 0))
+            for port, position in enumerate(places[(lane, half)]):
+                covered |= {(lane, port, bit) for bit in range(ROWS) if columns[position] >> bit & 1}
+    assert len(covered) == tiles * 6 * ROWS
+    return len(plans), min(queries), max(queries)
+
+
 def lanes(stimulus):
     rng = stimulus.rng
 
@@ -496,12 +580,18 @@ def lanes(stimulus):
         for code, llrs in zip((2, 3), pair):
             stimulus.control(code, MAX_CAP)
             stimulus.codeword(llrs, expect=(query, 0))
+
+    # every bit of every read port's column decides a hit in every lane
+    count, low, high = lane_bits(stimulus)
     return ("%d hits at an n of one above the largest rank of the hitting pattern (n = 1 to %d), "
             "one for each lane and bit of that rank where the bit is 0 and is 1 in the same lane "
             "four batches later, then %d hits in lane 0 that read every rank that lane can read "
             "on each port, with every position ranked as itself and the active code switched "
-            "between a code and its complement at each codeword."
-            % (sum(map(len, plans.values())), max(plans), len(queries)))
+            "between a code and its complement at each codeword. Then %d hits on codes 0 and 1 at "
+            "n = 128, two in each lane at its first six-flip pattern (queries %d to %d), whose two "
+            "columns on each read port have every bit set between them, so that a bit stuck at 0 "
+            "in any lane's column register on any port misses a hit."
+            % (sum(map(len, plans.values())), max(plans), len(queries), count, low, high))
 
 
 def second_hits(llrs, columns, query):
