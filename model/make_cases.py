@@ -506,8 +506,8 @@ def lane_bit_codeword(rng, columns, positions, query):
 
 
 def lane_bits(stimulus, codes=(0, 1), tiles=16):
-    """Two hits in every lane on six-flip patterns, whose columns on each read port together have every
-    bit set, so that each bit of each port's column decides a hit in every lane."""
+    """Two hits in every lane on six-flip patterns, whose columns on each read port are complements, so
+    that each bit of each port's column decides a hit in every lane once at 1 and once at 0."""
     rng = stimulus.rng
     queries = first_full_queries(tiles)
     plans = [(lane, half) for lane in range(tiles) for half in range(2)]
@@ -521,12 +521,12 @@ def lane_bits(stimulus, codes=(0, 1), tiles=16):
             rng.shuffle(free)
             places = {}
             for lane in sorted({lane for lane, _ in group}):
-                # the second hit's column on each port has every bit that the first one's lacks
+                # the second hit's column on each port is the complement of the first one's
                 first = [free.pop() for _ in range(6)]
                 second = [free.pop() for _ in range(6)]
                 for a, b in zip(first, second):
                     columns[a] = rng.getrandbits(ROWS)
-                    columns[b] = (~columns[a] | rng.getrandbits(ROWS)) & 0xFFFF
+                    columns[b] = columns[a] ^ 0xFFFF
                 places[(lane, 0)], places[(lane, 1)] = first, second
             if column_rank(columns) != ROWS:
                 continue
@@ -548,8 +548,8 @@ def lane_bits(stimulus, codes=(0, 1), tiles=16):
         for (lane, half), llrs in zip(group, words):
             stimulus.codeword(llrs, expect=(queries[lane], 0))
             for port, position in enumerate(places[(lane, half)]):
-                covered |= {(lane, port, bit) for bit in range(ROWS) if columns[position] >> bit & 1}
-    assert len(covered) == tiles * 6 * ROWS
+                covered |= {(lane, port, bit, columns[position] >> bit & 1) for bit in range(ROWS)}
+    assert len(covered) == tiles * 6 * ROWS * 2
     return len(plans), min(queries), max(queries)
 
 
@@ -589,8 +589,8 @@ def lanes(stimulus):
             "on each port, with every position ranked as itself and the active code switched "
             "between a code and its complement at each codeword. Then %d hits on codes 0 and 1 at "
             "n = 128, two in each lane at its first six-flip pattern (queries %d to %d), whose two "
-            "columns on each read port have every bit set between them, so that a bit stuck at 0 "
-            "in any lane's column register on any port misses a hit."
+            "columns on each read port are complements, so that every bit of every read port in "
+            "every lane decides a hit once at 1 and once at 0."
             % (sum(map(len, plans.values())), max(plans), len(queries), count, low, high))
 
 
