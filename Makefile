@@ -34,14 +34,16 @@ top: tile
 # Every step runs even after a failure, so that one run lists every miss, and the target fails at the end.
 # Only the project checks' line calls make, so that make -n runs no sign-off.
 SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
+# SIGNOFF_ARGS=--release gives both runs the release bars
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 signoff: top
 	@mkdir -p $(BUILD)
 	@rm -f $(SIGNOFF_FAILED)
-	mkdir -p $(BUILD)/signoff && { signoff run signoff/$(SIGNOFF_NAME_orbg_tile).toml -j 4 2>&1 \
+	mkdir -p $(BUILD)/signoff && { signoff run signoff/$(SIGNOFF_NAME_orbg_tile).toml -j 4 $(SIGNOFF_ARGS) 2>&1 \
 	  || echo "sign-off run of $(SIGNOFF_NAME_orbg_tile)" >> $(SIGNOFF_FAILED); } | tee $(BUILD)/signoff/$(SIGNOFF_NAME_orbg_tile).out
-	mkdir -p $(BUILD)/signoff && { signoff run signoff/$(SIGNOFF_NAME_orbg_top).toml -j 4 2>&1 \
+	mkdir -p $(BUILD)/signoff && { signoff run signoff/$(SIGNOFF_NAME_orbg_top).toml -j 4 $(SIGNOFF_ARGS) 2>&1 \
 	  || echo "sign-off run of $(SIGNOFF_NAME_orbg_top)" >> $(SIGNOFF_FAILED); } | tee $(BUILD)/signoff/$(SIGNOFF_NAME_orbg_top).out
 	$(MAKE) -k check-tile check-top paths-tile paths-top shift-tile shift-top reset-xcheck flat clocks ir-split \
 	  scan-paths handoff tile-power-inputs || echo "project checks" >> $(SIGNOFF_FAILED)
