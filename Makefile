@@ -31,6 +31,7 @@ top: tile
 	$(if $(filter orbg_top,$(ECO_STAGE)),$(MAKE) LEVEL=orbg_top gds views)
 
 # every level to GDS, then the sign-off command on each, the tile first, and the project's own checks
+# The top's faults check runs the tile power check on a copy, which needs the workload activity first.
 # Every step runs even after a failure, so that one run lists every miss, and the target fails at the end.
 # Only the project checks' line calls make, so that make -n runs no sign-off.
 SIGNOFF_FAILED := $(BUILD)/signoff_failed.txt
@@ -41,12 +42,13 @@ SIGNOFF_ARGS ?=
 signoff: top
 	@mkdir -p $(BUILD)
 	@rm -f $(SIGNOFF_FAILED)
+	$(MAKE) tile-power-inputs || echo "tile power inputs" >> $(SIGNOFF_FAILED)
 	mkdir -p $(BUILD)/signoff && { signoff run signoff/$(SIGNOFF_NAME_orbg_tile).toml -j 4 $(SIGNOFF_ARGS) 2>&1 \
 	  || echo "sign-off run of $(SIGNOFF_NAME_orbg_tile)" >> $(SIGNOFF_FAILED); } | tee $(BUILD)/signoff/$(SIGNOFF_NAME_orbg_tile).out
 	mkdir -p $(BUILD)/signoff && { signoff run signoff/$(SIGNOFF_NAME_orbg_top).toml -j 4 $(SIGNOFF_ARGS) 2>&1 \
 	  || echo "sign-off run of $(SIGNOFF_NAME_orbg_top)" >> $(SIGNOFF_FAILED); } | tee $(BUILD)/signoff/$(SIGNOFF_NAME_orbg_top).out
 	$(MAKE) -k check-tile check-top paths-tile paths-top shift-tile shift-top reset-xcheck flat clocks ir-split \
-	  scan-paths handoff tile-power-inputs || echo "project checks" >> $(SIGNOFF_FAILED)
+	  scan-paths handoff || echo "project checks" >> $(SIGNOFF_FAILED)
 	$(MAKE) tile-power-check tile-power-report || echo "tile power counted by the top" >> $(SIGNOFF_FAILED)
 	python3 scripts/check_route.py orbg_tile $(LAYOUT_DIR_orbg_tile) || echo "route check of orbg_tile" >> $(SIGNOFF_FAILED)
 	python3 scripts/check_route.py orbg_top $(LAYOUT_DIR_orbg_top) || echo "route check of orbg_top" >> $(SIGNOFF_FAILED)

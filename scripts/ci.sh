@@ -50,7 +50,7 @@ signoff_run() {
 top_function_lane() {
   lane=b
   sequence=0
-  limit=7800 step top_function signoff_run signoff/orbg_top.toml --only lock,design,bench,mutants --out build/ci/top_function
+  limit=10200 step top_function signoff_run signoff/orbg_top.toml --only lock,design,bench,mutants --out build/ci/top_function
 }
 
 function_lane() {

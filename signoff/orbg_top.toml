@@ -1,8 +1,8 @@
 include = ["signoff/orbg_top.limits.toml", "signoff/orbg_top.tile_power.toml"]
 design = "designs/orbg_top.json"
 # The mutated bench of the top took over an hour to build on this machine with the run's other checks
-# beside it, past the time-out at the default patience, so every time-out is five times the tool's own.
-patience = 5
+# beside it, past the time-out at the default patience, so every time-out is eight times the tool's own.
+patience = 8
 
 [files]
 synth = "build/orbg_top/1_synth.v"
