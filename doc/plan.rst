@@ -856,7 +856,7 @@ multiplexers between the entries.
 .. figure:: images/orbg_tile.png
    :alt: routed orbg_tile
 
-   The routed tile of runs 006 and 007, drawn by ``flow/image.tcl`` without the supply
+   The routed tile of release 1.3, drawn by ``flow/image.tcl`` without the supply
    grid, fill and decap. The signal routing lies over the placed cells, with M4
    drawn yellow, M5 red and M6 blue, and the pins form a row on the south edge.
 

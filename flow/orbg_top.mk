@@ -78,9 +78,10 @@ CTS_MACRO_BUFFER := ICGx2_ASAP7_75t_SL ICGx1_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICG
 CTS_MACRO_OFFSET := 0
 
 # timing repair
-# With a hold margin of 10 ps the routed top read +10.5 ps in the flow and +8.0 ps on fabric_clk in flat
-# timing with the sign-off parasitics, so the top keeps 14 ps. The setup margin of 40 ps keeps the
-# generator's rank registers above the 28.9 ps that run 007 leaves to this release.
+# The hold margin is the fast hold aimed at in sign-off and flat timing, +8 ps, plus the 2.1 ps by which
+# the flow reads more hold slack than both on the endpoints nearest it (make hold-study). The setup
+# margin of 40 ps keeps the generator's rank registers above the 28.9 ps that run 007 leaves to this
+# release.
 SETUP_MARGIN := 40
 HOLD_MARGIN := 11
 
