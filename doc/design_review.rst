@@ -447,8 +447,10 @@ top-level testbench (tb/README.rst).
      - major
      - A goal still missed after three attempts stays in signoff/pending with
        the best figure, the ``--record`` run ends open, and the README and the
-       release notes say that release 1.3 is not signed off.
-     - the release runs of release 1.3
+       release notes say that release 1.3 is not signed off. The goal was met
+       at the first recovery layout (48.71 mW against 72.39 mW), so the
+       fallback was not needed and both levels passed ``--release``.
+     - runs 013 and 014
    * - Q3
      - The tile's outline follows its synthesized area in steps, with 8 um2
        of headroom under the locked 3,300 um2, so a tile change for power can
@@ -456,7 +458,8 @@ top-level testbench (tb/README.rst).
      - moderate
      - A change of the tile's RTL keeps its synthesized area within the
        outline's step, checked by the floorplan check.
-     - ``make check-tile`` on each layout of release 1.3
+     - ``make check-tile`` on each layout of release 1.3, and in ``make
+       signoff`` on a clean checkout of release 1.3 (run 014)
    * - Q4
      - The metal-only patch finder looks for the cap limit that release 1.3 no
        longer has, so the next late change could not use it and its fault

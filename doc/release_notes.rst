@@ -1,14 +1,13 @@
 Release notes
 =============
 
-Release 1.3 (not yet released)
-------------------------------
+Release 1.3
+-----------
 
-Release 1.3 is a power recovery at the same clock, on a base that holds release 1.2.1's change of
-function in the RTL. It is laid out at commit b39203f, and its tile is recorded, but its top's
-``--record`` run ended on one planted fault that the new layout no longer catches (run 013), and no
-``--release`` run has been made, so release 1.3 is not signed off and release 1.2.1 stays the
-signed-off release.
+Release 1.3 is commit 5cb66da. It is a power recovery at the same clock, on a base that holds release
+1.2.1's change of function in the RTL. Both levels give SIGNOFF PASS in ``--release`` runs, made by
+``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of the release commit (run 014). The
+SHA-256 of the GDS is ``948e9129...`` for the tile and ``95d141a9...`` for the top, in full in run 014.
 
 What changed and why:
 
@@ -26,16 +25,56 @@ What changed and why:
 * The top's hold margin is 11 ps instead of 14, from the measured difference between the flow's hold
   slack and sign-off's and flat timing's on the same endpoints (run 012).
 * The metal-only flow takes a change as a patch file, tried on the new top with a stand-in patch.
+* The ``lanes`` case makes every bit of every read port's column decide a hit in every tile, which
+  catches a stuck read data bit that no earlier case reached (run 014).
 
-Figures at a glance (run 013): the top's sign-off power is 48.71 mW on the workload at the typical
-corner, 39% under the reference, and a tile in the top draws 1.161 mW. The energy per codeword falls
-from 4.87 to 2.95 nJ.
+Figures at a glance
+~~~~~~~~~~~~~~~~~~~
 
-Known limits:
+All figures are from runs 013 and 014 on the layouts of the release commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - ``orbg_tile``
+     - ``orbg_top``
+   * - sign-off verdict
+     - SIGNOFF PASS, ``--release``
+     - SIGNOFF PASS, ``--release``
+   * - setup slack, slow corner
+     - +54.6 ps
+     - +62.0 ps (flat +52.5 ps, the register-file read)
+   * - hold slack, fast corner
+     - +10.8 ps
+     - +10.5 ps (flat +10.5 ps)
+   * - power, workload at the typical corner
+     - 1.208 mW in its own run, 1.161 mW in the top
+     - 48.71 mW with 16 tiles at 1.161 mW (base 80.44 mW, goal 72.39 mW)
+   * - energy per codeword
+     -
+     - 2.95 nJ (base 4.87 nJ)
+   * - static IR drop at sign-off
+     - 0.32%
+     - 1.08%
+   * - SLVT share of the routed cells
+     - 2.7%
+     - 7.3%
+   * - mutants caught, all and control
+     - 30 of 30, 20 of 20
+     - 30 of 30, 19 of 20
+   * - SHA-256 of the GDS
+     - ``948e9129...``
+     - ``95d141a9...``
+
+Known limits
+~~~~~~~~~~~~
 
 * The top's largest clock insertion is 365.4 ps, over the 360 ps aimed at, and two placements differ
-  by 10.3 ps, over the 10 ps aimed at.
-* One mutant of a tile's read data register bit survives the benches (29 of 30 caught).
+  by 10.3 ps, over the 10 ps aimed at (run 014 shows where).
+* The mutated bench of the top takes over an hour to build, so the top's sign-off runs at a patience of
+  8 and CI's lane of the top's function checks takes most of CI's time.
 * Those of release 1.2, apart from the setup margin of release 1.2.1's change.
 
 Release 1.2.1

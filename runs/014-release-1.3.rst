@@ -49,7 +49,7 @@ check is given below.
 Sign-off
 --------
 
-``signoff run signoff/orbg_tile.toml --record -j 4`` at commit b24f9a5 passed in 27 minutes and wrote
+In the working build, ``signoff run signoff/orbg_tile.toml --record -j 4`` at commit b24f9a5 passed in 27 minutes and wrote
 the same twelve figures as run 013, and the ``--release`` run that followed passed in 24 minutes::
 
     figures: ... power_mw=1.2076 period_ns=0.678 setup_slack_ns=0.054607 hold_slack_ns=0.010754 ...
@@ -81,13 +81,48 @@ which the activity's key lists among the bench's inputs. On a clean checkout the
 exist at all when the top's sign-off runs, since ``make signoff`` simulated it only after both runs.
 ``make signoff`` now simulates it first.
 
-``make signoff SIGNOFF_ARGS=--release`` was started on a clean clone of commit 5cb66da with an empty
-build folder. Its tile run passed::
+Release runs and the clean build
+--------------------------------
+
+``make signoff SIGNOFF_ARGS=--release`` on a clean clone of commit 5cb66da, with an empty build folder,
+rebuilt both levels to the GDS above, simulated the tile power inputs, ran both release runs, the tile
+first, and then every project check. The top's run took 147 minutes, 131 of them before the mutants
+check ended::
 
     SIGNOFF PASS orbg_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+    PASS  mutants      2 of 2 items passed, 7884 s
+    PASS  drc          3 of 3 items passed, 8533 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       11 of 11 items passed, 261 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: ... power_mw=48.712 period_ns=0.678 setup_slack_ns=0.062046 hold_slack_ns=0.010471 ...
+    SIGNOFF PASS orbg_top: 31 passed; not applicable: frozen, antenna, rebuilt
 
-The top's run and the project checks had not ended when this record was written, so release 1.3 is
-not yet signed off.
+``make signoff`` then ran the project checks and exited 0 after 192 minutes in all. Each figure that
+the README gives from them equals this run's: flat setup +52.5 ps on ``core_clk`` and +413.4 ps on
+``fabric_clk`` at the slow corner, flat hold +10.5 and +15.7 ps at the fast corner, the largest
+insertion 365.4 ps with 42.7 ps of skew, tiles -19.1 to +7.7 ps from the top's mean, SRAM clock pins
+-1.1 to +8.5 ps, and the drop split of 0.95% and 0.84% at the top and 0.38% and 0.44% in the tile. The
+README's largest drop at a tile, top and tile together, was 0.55%, where the split gives 0.60%
+(``gen_tile[6]`` and ``gen_tile[8]``, VSS) on the same layout and activity, so the README now gives
+0.60%, against the 3% limit. Both sign-off runs' figures are those of runs/signoff.csv, unchanged since
+run 013, and the record check passed 14 of 14 and 17 of 17 items::
+
+    check_tile_power: PASS the power check counts all 16 orbg_tile at 1.161 mW
+    scan shift: 65 of 65 chains shift 997 bits end to end
+    route check: all passed
+    handoff: record of orbg_top: SIGNOFF PASS orbg_top: 31 passed; not applicable: frozen, antenna, rebuilt; ...
+
+The hand-off package in that build holds both levels' views, the model and the record of these two
+release runs, each folder with its manifest.
+
+Not run
+-------
+
+The top was not given a ``--record`` run at the release commit. Its record at commit b39203f (run 013)
+holds the same figures, the layouts are the same files, and the release run's record check compared
+all 17 of them.
 
 CI
 --

@@ -11,30 +11,24 @@ four SRAMs, pattern generator, hit collector and egress.
 
 ![orbg_top, routed, 500.3 x 250.6 um, release 1.3, run 013](doc/images/orbg_top.png)
 
-**Status: release 1.2.1, commit 1e1b607, is the signed-off release. Release 1.3, a power recovery at
-the same clock, is in progress on main and not signed off.** Release 1.2 is release 1.1 with spare
-cells in the base layers of both levels: 72 groups of 14 cells over the top's spine, every cell of the
-spine within 24.1 um of one, and 12 in each tile, about 1% of each level's cell area. Release 1.2.1 is
-release 1.2 with one change of function made in the top's metal on those spares: a control packet with
-a cap above 3,072 sets the cap to 3,072 (interface specification, Configuration packets), where
-release 1.2 drops it. Both levels of both releases give SIGNOFF PASS in `--release` runs (runs 010 and
-011). The release notes are in doc/release_notes.rst.
-
-Release 1.3's base holds that change in the RTL, model, vectors and testbench, which equals the locked
-testbench (run 012). The top's sign-off now counts each of the 16 tiles at the power of a tile measured
+**Status: release 1.3, commit 5cb66da, is the signed-off release.** Both levels give SIGNOFF PASS in
+`--release` runs, made by `make signoff SIGNOFF_ARGS=--release` on a clean checkout of that commit
+with an empty build folder (run 014). Release 1.3 is a power recovery at the same clock. Its base holds
+release 1.2.1's change of function in the RTL, model, vectors and testbench, which equals the locked
+testbench: a control packet with a cap above 3,072 sets the cap to 3,072 (interface specification,
+Configuration packets). The top's sign-off counts each of the 16 tiles at the power of a tile measured
 in the top's own workload, where the tile's own run loads it on about 2% of its cycles. With the tiles
 so counted, the base reads 80.44 mW on the workload at the typical corner, the reference of release
 1.3, whose goal is 72.39 mW (specification, Power). Release 1.3 clocks every register that holds
 between uses, in the tiles and at the top, and each SRAM, only in the cycles in which it takes data,
 and reads 48.71 mW, 39% under the reference, with a tile in the top at 1.161 mW where it drew
-1.892 mW (run 013). At commit b39203f the tile gives SIGNOFF PASS with `--record`, and the top's `--record` run passes every check but `faults`, where the planted slow tile output no longer fails flat timing on this layout; the fault is strengthened and passes in a run of its own (run 013). The
-`--release` runs, `make signoff` on a clean checkout and the timing of CI are still to come, so release
-1.3 is not signed off.
+1.892 mW (run 013). Releases 1.2 and 1.2.1 (runs 010 and 011) and the way each release is rebuilt are
+in doc/release_notes.rst.
 
 ## Targets and results
 
-Every figure comes from run 013 on the layouts of release 1.3 (commit b39203f), which are
-recorded but not yet released. The figures of the signed-off releases 1.2 and 1.2.1 are in the release
+Every figure comes from runs 013 and 014 on the layouts of release 1.3, which run 014 rebuilt byte for
+byte from a clean checkout of commit 5cb66da. The figures of the signed-off releases 1.2 and 1.2.1 are in the release
 notes and runs 010 and 011. Flat timing and the clock report use the sign-off command's parasitics.
 
 | target | limit | measured | run |
@@ -53,16 +47,16 @@ notes and runs 010 and 011. Flat timing and the clock report use the sign-off co
 | tile utilization | 64% | 64.2% placed, spares included | check-tile, 013 |
 | tile outline | near-square, pins on the spine edge, M1 to M6, at most 3,300 um2 | 57.456 x 57.240 um (3,288.78 um2), every pin south, signals to M6 | check-tile, 013 |
 | top outline | about 2:1, channels at most 10 um, at most 125,500 um2 | 500.256 x 250.560 um (1.997, 125,344 um2), 14 channels of 4.32 um | check-top, 013 |
-| static IR drop | tile 1%, top 2% (1.8% aimed at), 3% together | sign-off: tile 0.32%, top 1.08%; split: top 0.95% and 0.84%, tile 0.38% and 0.44%, at most 0.55% at a tile | 013, make ir-split |
+| static IR drop | tile 1%, top 2% (1.8% aimed at), 3% together | sign-off: tile 0.32%, top 1.08%; split: top 0.95% and 0.84%, tile 0.38% and 0.44%, at most 0.60% at a tile | 013, make ir-split in 014 |
 | clock-pin slew at TT | 60 ps | tile 27.4 ps, top 37.4 ps | 013 |
 | clock insertion delay, slow | 400 ps, 360 ps aimed at | core_clk 365.4 ps, fabric_clk 243.7 ps; tile alone 139.0 ps | 013, make clocks |
 | clock skew, slow and fast | tile 30 ps, top 60 ps, tiles within 30 ps of the top | tile 10.4 ps, top 42.7 ps, tiles -19.1 to +7.7 ps | 013, make clocks |
-| clock structure stable | two placements within 10 ps | 354.9 and 365.2 ps at densities 0.50 and 0.55, 10.3 ps apart: missed | make clocks-stability, 013 |
+| clock structure stable | two placements within 10 ps | 354.9 and 365.2 ps at densities 0.50 and 0.55, 10.3 ps apart: missed | make clocks-stability, 013 and 014 |
 | SRAM clock pins | at the top's mean, within 10 ps | -1.1 to +8.5 ps at both corners | 013, make clocks |
 | scan chains | at most 1,200 flops | tile 3 of 798, top 17 of at most 933; every chain shifts end to end | check, shift, 013 |
 | spare cells | about 1% of the cell area, every spine cell within 25 um of a group | top 1,008 in 72 groups (farthest cell 24.2 um), tile 168 in 12 (11.5 um); each in place after the repairs | 013, final stage |
 | placed cells | about 290,000 | 238,625 (top 64,497 and 16 tiles of 10,883), spares included | 013 |
-| mutants | 26 of 30, 14 of 20 control | tile 30 and 20, top 29 and 19 | 013 |
+| mutants | 26 of 30, 14 of 20 control | tile 30 and 20, top 30 and 19 | 014 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | 013 |
 | equivalence | proved | RTL to synthesis to routed netlist after the ECO stage at both levels, and by the sign-off command | make equiv-tile, equiv-top, 013 |
 | DRC, LVS | no class of error beyond a stock block's | both levels pass | 013 |
@@ -86,15 +80,12 @@ check, the route check (router markers and slack that signoff/pending does not l
 the check that the tile power counted by the top's sign-off was measured on these layouts
 (`make tile-power-check`), and flat timing, and ends with a line `N passed, M failed`.
 
-CI passed 27 of 27 steps in 1,880 s (31 minutes; 31.4 minutes with the package step) on a clean
-clone of commit 0287928 (release 1.2.1 with its sign-off notes), with an empty HOME on an otherwise
-idle machine (run 011). The lane of the top's function checks (lock, design, bench and mutants of the
-whole top) took all of that time, most of it in the mutants, while the other two lanes, the benches
-(424 s) and the flow with its checks (580 s), ended long before. Since release 1.3's base, CI no longer
-runs the patched copy's bench and the base top's equivalence and route check, and runs the stand-in
-trial (about 160 s) and the tile power check instead. On a clean clone of commit 66d30a0 (release
-1.3's base, run 012) it passed 26 of 26 in 2,450 s while other runs shared the machine; it has not
-been timed on release 1.3's final layout.
+CI passed 26 of 26 steps in 5,286 s (88 minutes with the package step) on a clean clone of commit
+5cb66da (release 1.3), with an empty environment and HOME, while `make signoff` ran beside it (run
+014). The lane of the top's function checks took all of that time, nearly all of it in building the
+mutated bench of the top, which has taken over an hour since release 1.3 put clock gates into most of
+its registers. The benches' lane took 936 s and the flow with its checks 1,926 s. At release 1.2.1 the
+same CI took 31 minutes on an idle machine (run 011).
 
 `make tile` and `make top` build the layouts from the RTL. The metal-only flow makes a late change on
 a routed layout's spares from a patch file (`ECO_STAGE`, `ECO_PATCH`, doc/metal_changes.rst); `make
@@ -121,7 +112,9 @@ unit and by class of cell, and `make hold-study` lists the top's hold cells by t
 and compares the flow's hold slack with sign-off's and flat timing's.
 
 A release is signed off by `signoff run` with `--record` on the tile's configuration and then the
-top's, and after the record is committed, with `--release` on both in the same order. The drop split
+top's, and after the record is committed, with `--release` on both in the same order. `make signoff
+SIGNOFF_ARGS=--release` on a clean checkout gives both release runs and every project check in one
+build. The drop split
 that a release run's faults check calls simulates its own workload activity, so nothing is run by
 hand between them.
 
@@ -149,14 +142,11 @@ and equivalence tools, their versions and which of them runs each step are liste
 
 ## Open
 
-- Release 1.3 is recorded but not released: its `--release` runs, `make signoff` on a clean checkout
-  and a timed CI run are still to come.
 - The clock structure is stable to 10.3 ps between placements at densities 0.50 and 0.55, against the
-  10 ps aimed at, since the SRAM clock gates of release 1.3 hang on the nearest paths of the tree. The
-  top's largest insertion is 365.4 ps against the 360 ps aimed at and the 400 ps limit.
-- One of the top's 30 mutants over all modules survives in release 1.3: a bit of a tile's read data register
-  (`gen_tile[10].u_tile.column_q[83]`) stuck at 0, which no bench run shows at that tile and port. The
-  bar of 26 of 30 is met, and the survivor stays listed as a miss of the bench.
+  10 ps aimed at. At the denser placement the top's own flip-flops arrive 3.4 ps later at the median
+  and 9.4 ps later at the 99th percentile, led by sorter entries behind their clock gates and column
+  store registers on a deep ungated branch (run 014). The top's largest insertion is 365.4 ps against
+  the 360 ps aimed at and the 400 ps limit.
 - One of the top's 20 control mutants survives: one spine slot's reset synchronizer stuck released. It
   reaches no output, because every register that the slot reset clears is also cleared at its source
   (specification, Resets), so it stays listed as a miss of the bench.
@@ -165,8 +155,9 @@ and equivalence tools, their versions and which of them runs each step are liste
 - One outcome of a configuration packet waiting at a fabric reset (the column packet in effect and the
   control packet behind it lost) needs the reset in a one-cycle window and was not reached by the
   bench (tb/README.rst).
-- CI takes 31 minutes on an idle machine (release 1.2.1), just over the 30 aimed at, almost all of it
-  in the top's mutants. It has not been timed since release 1.3's base changed its steps.
+- CI takes 88 minutes (release 1.3, with other runs beside it), over the 30 aimed at, almost all of it
+  in building the top's mutated bench, which the clock gates of release 1.3 made slower. The top's
+  sign-off runs at a patience of 8 for the same reason.
 - The hold cells of the top (4,751, 0.18 mW in release 1.3) mostly serve scan inputs between flip-flops whose capture
   clock arrives later, because the chains are stitched by place before the clock tree (run 012). The
   chains are not restitched by clock arrival.
