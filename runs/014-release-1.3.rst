@@ -49,13 +49,14 @@ check is given below.
 Sign-off
 --------
 
-In the working build, ``signoff run signoff/orbg_tile.toml --record -j 4`` at commit b24f9a5 passed in 27 minutes and wrote
-the same twelve figures as run 013, and the ``--release`` run that followed passed in 24 minutes::
+In the working build, ``signoff run signoff/orbg_tile.toml --record -j 4`` at commit b24f9a5 passed in
+27 minutes and wrote the same twelve figures as run 013, and the ``--release`` run that followed
+passed in 24 minutes::
 
     figures: ... power_mw=1.2076 period_ns=0.678 setup_slack_ns=0.054607 hold_slack_ns=0.010754 ...
     SIGNOFF PASS orbg_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
 
-The tile's files are the same at every later commit of this run.
+No later commit of this run changes a file that the tile's configuration reads.
 
 The top's first ``--release`` run, at commit 2a7307d, took 135 minutes and failed two checks::
 
