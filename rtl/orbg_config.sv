@@ -18,6 +18,7 @@ module orbg_config (
   output logic [7:0]  active_n,
   output logic        active_written,
   output logic        config_busy,
+  output logic        column_ready,
   output logic        cfg_sram_enable,
   output logic        cfg_sram_write,
   output logic [6:0]  cfg_sram_address,
@@ -38,6 +39,7 @@ module orbg_config (
   logic [1:0]  target_q;
   logic [7:0]  target_n_q;
   logic        finish_q;
+  logic        last_write_q;
   logic        flush;
   logic        flush_q;
   logic        column_take;
@@ -145,6 +147,20 @@ module orbg_config (
   assign cfg_sram_write = write_phase;
   assign cfg_sram_address = {group_q, index_q};
   assign config_busy = busy_q;
+
+  // The engine takes the next column in the cycle of its last write, since column_take restarts it
+  // ahead of done, so a column beat takes four read-modify-writes of four cycles. last_write_q is high
+  // in the cycle of the fourth write: the cycle before, the engine is busy in phase 2 of column index 3,
+  // and no beat can be taken then.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      last_write_q <= 1'b0;
+    end else begin
+      last_write_q <= busy_q & (phase_q == 2'd2) & (index_q == 2'd3);
+    end
+  end
+
+  assign column_ready = ~busy_q | last_write_q;
 
   // control registers
   always_ff @(posedge register_clk) begin

@@ -28,8 +28,11 @@ module orbg_ingress_framer (
 
   assign in_reset = ~fabric_rst_n | ~fabric_core_rst_n;
 
-  // tready falls with either reset as soon as its synchronizer clears, not a cycle later
-  assign s_axis_tready = ready_q & ~in_reset;
+  // For the core reset, tready is ready_q itself, so the partner and the input register below see the
+  // same handshake at every edge: ready_q clears at the first edge at which the core reset copy is low,
+  // and a beat taken at that edge belongs to the cut packet. The fabric reset is the stream's ARESETn,
+  // shared with the partner, and gates tready low at once.
+  assign s_axis_tready = ready_q & fabric_rst_n;
 
   // input register
   always_ff @(posedge fabric_clk) begin

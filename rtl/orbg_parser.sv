@@ -10,6 +10,7 @@ module orbg_parser (
   input  logic [7:0]  active_n,
   input  logic        active_written,
   input  logic        config_busy,
+  input  logic        column_ready,
   output logic        control_write,
   output logic [1:0]  control_code,
   output logic [11:0] control_cap,
@@ -92,11 +93,12 @@ module orbg_parser (
   assign buffer_free = 3'(ingest_q - ranked_q) < 3'd2;
   assign loads_finished = loaded_q == ingest_q;
 
-  // every beat waits while the configuration is busy, and a header then sees settled registers
+  // A header waits until the column-write engine is idle, so that it sees settled registers. A column
+  // beat is taken from the cycle of the engine's last write on.
   always_comb begin
     case (state_q)
       HEADER: ready = ~config_busy & (user | (context_free & buffer_free));
-      COLUMNS: ready = ~config_busy & loads_finished;
+      COLUMNS: ready = column_ready & loads_finished;
       default: ready = 1'b1;
     endcase
   end

@@ -116,6 +116,7 @@ module orbg_top #(
   logic [7:0]  active_n;
   logic        active_written;
   logic        config_busy;
+  logic        column_ready;
   logic        control_write;
   logic [1:0]  control_code;
   logic [11:0] control_cap;
@@ -162,6 +163,7 @@ module orbg_top #(
     .active_n          (active_n),
     .active_written    (active_written),
     .config_busy       (config_busy),
+    .column_ready      (column_ready),
     .control_write     (control_write),
     .control_code      (control_code),
     .control_cap       (control_cap),
@@ -217,6 +219,7 @@ module orbg_top #(
     .active_n         (active_n),
     .active_written   (active_written),
     .config_busy      (config_busy),
+    .column_ready     (column_ready),
     .cfg_sram_enable  (cfg_sram_enable),
     .cfg_sram_write   (cfg_sram_write),
     .cfg_sram_address (cfg_sram_address),

@@ -98,6 +98,7 @@ module orbg_front_tb;
   logic [7:0]   active_n;
   logic         active_written;
   logic         config_busy;
+  logic         column_ready;
   logic         control_write;
   logic [1:0]   control_code;
   logic [11:0]  control_cap;
@@ -179,6 +180,7 @@ module orbg_front_tb;
     .active_n          (active_n),
     .active_written    (active_written),
     .config_busy       (config_busy),
+    .column_ready      (column_ready),
     .control_write     (control_write),
     .control_code      (control_code),
     .control_cap       (control_cap),
@@ -228,6 +230,7 @@ module orbg_front_tb;
     .active_n         (active_n),
     .active_written   (active_written),
     .config_busy      (config_busy),
+    .column_ready     (column_ready),
     .cfg_sram_enable  (cfg_sram_enable),
     .cfg_sram_write   (cfg_sram_write),
     .cfg_sram_address (cfg_sram_address),
@@ -562,11 +565,15 @@ module orbg_front_tb;
     last_batch_cycle.delete();
   endtask
 
-  // tready must be low whenever either domain is in reset as seen in the fabric domain
+  // tready must be low whenever either domain is in reset as seen in the fabric domain, except at the
+  // first fabric edge after a core reset's assertion, where the port register still holds its value
+  logic fabric_core_rst_edge_n = 1'b0;
+
   always @(posedge fabric_clk) begin
-    if (checking && (!fabric_rst_n || !fabric_core_rst_n) && s_axis_tready) begin
+    if (checking && (!fabric_rst_n || !(fabric_core_rst_n || fabric_core_rst_edge_n)) && s_axis_tready) begin
       fail("s_axis_tready high during reset");
     end
+    fabric_core_rst_edge_n <= fabric_core_rst_n;
   end
 
   // generator stand-in: the last batch comes TEST_CYCLES after the start
