@@ -98,10 +98,17 @@ if {$mode eq "func"} {
 # resets
 set reset_ports [get_ports {core_rst_n fabric_rst_n}]
 # Both resets are asserted asynchronously and reach only the clear pins of the reset synchronizers,
-# whose release is resynchronized, so their paths are bounded by one core period.
+# whose release is resynchronized. The assertion is timed on through the synchronizers' clear-to-output
+# arcs, which STA leaves out by default, to every register that it reaches: one core period bounds each
+# such path, setup included. A core reset therefore takes effect in the fabric domain at the first edge
+# after its assertion, or at the second when the assertion falls within 678 ps of the first.
+set ::sta_preset_clear_arcs_enabled 1
 set_max_delay -ignore_clock_latency 678 -from $reset_ports
 # an asynchronous assertion has no hold requirement
 set_false_path -hold -from $reset_ports
+# fabric_rst_n is the ARESETn of both streams, so the partner is in reset from the same assertion and
+# takes no transfer: s_axis_tready, gated low by it at once, carries no handshake on this path.
+set_false_path -from [get_ports fabric_rst_n] -to [get_ports s_axis_tready]
 
 # clock domain crossings
 proc first_stage_inputs {clock} {

@@ -198,6 +198,18 @@ foreach mode $modes {
   if {[regexp -line {^\[(WARNING|ERROR) [^\n]*} $messages first]} {
     fail "${design}_$mode.sdc: $first"
   }
+  # write_sdc leaves out the STA setting that times a reset's assertion through the synchronizers'
+  # clears, so it is put back at the head of the written file
+  if {$::sta_preset_clear_arcs_enabled} {
+    set file [open $out/${design}_$mode.sdc]
+    set written [read $file]
+    close $file
+    set file [open $out/${design}_$mode.sdc w]
+    puts $file "# reset assertions are timed through the reset synchronizers' clear-to-output arcs"
+    puts $file "set ::sta_preset_clear_arcs_enabled 1"
+    puts -nonewline $file $written
+    close $file
+  }
 }
 unset ::env(SIGNOFF_MODE)
 
