@@ -55,15 +55,29 @@ module orbg_top_smoke_tb;
   );
 
   // clocks, fabric edges kept away from core edges
+  // A clock that is held stays low and restarts on its own grid, at its rated period.
+  bit core_hold = 1'b0;
+  bit fabric_hold = 1'b0;
+
   initial begin
     core_clk = 1'b0;
-    forever #(CORE_PERIOD / 2) core_clk = ~core_clk;
+    forever begin
+      #(CORE_PERIOD / 2);
+      if (!core_hold || core_clk) begin
+        core_clk = ~core_clk;
+      end
+    end
   end
 
   initial begin
     fabric_clk = 1'b0;
     #250;
-    forever #(FABRIC_PERIOD / 2) fabric_clk = ~fabric_clk;
+    forever begin
+      #(FABRIC_PERIOD / 2);
+      if (!fabric_hold || fabric_clk) begin
+        fabric_clk = ~fabric_clk;
+      end
+    end
   end
 
   // vectors
@@ -72,6 +86,7 @@ module orbg_top_smoke_tb;
   int          stimulus_count;
   int          expected_count;
   int          received;
+  int          sent = 0;
   int          errors;
   bit          random_ready;
 
@@ -120,6 +135,9 @@ module orbg_top_smoke_tb;
           errors++;
         end
         received++;
+        if (m_axis_tlast) begin
+          $display("result: %0d beats by %0t ps, %0d beats sent", received, $time, sent);
+        end
       end
       held_valid <= m_axis_tvalid && !m_axis_tready;
       held_beat <= {m_axis_tlast, m_axis_tdata};
@@ -143,6 +161,7 @@ module orbg_top_smoke_tb;
     while (!s_axis_tready) begin
       @(posedge fabric_clk);
     end
+    sent++;
     @(negedge fabric_clk);
     s_axis_tvalid <= 1'b0;
   endtask
@@ -214,6 +233,32 @@ module orbg_top_smoke_tb;
       $display("BENCH FAIL");
     end
     $finish;
+  end
+
+  // clock stops outside reset: +stop_fabric=T holds fabric_clk for 200 of its cycles from time T ps, and
+  // +stop_core=T holds core_clk for 600 of its cycles from time T ps; the results must not change
+  initial begin
+    longint at;
+    if ($value$plusargs("stop_fabric=%d", at)) begin
+      #(at);
+      $display("clocks: fabric_clk held at %0t ps, %0d beats sent, %0d result beats received, s_axis_tvalid %b, column writes %b",
+               $time, sent, received, s_axis_tvalid, dut.u_config.busy_q);
+      fabric_hold = 1'b1;
+      #(200 * FABRIC_PERIOD);
+      fabric_hold = 1'b0;
+    end
+  end
+
+  initial begin
+    longint at;
+    if ($value$plusargs("stop_core=%d", at)) begin
+      #(at);
+      $display("clocks: core_clk held at %0t ps, %0d beats sent, %0d result beats received, s_axis_tvalid %b, column writes %b",
+               $time, sent, received, s_axis_tvalid, dut.u_config.busy_q);
+      core_hold = 1'b1;
+      #(600 * CORE_PERIOD);
+      core_hold = 1'b0;
+    end
   end
 
   // watchdog

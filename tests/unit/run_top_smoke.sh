@@ -91,14 +91,26 @@ verilator --binary --timing -j 4 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-s
   -v "$cells" \
   > "$build/build.log" 2>&1 || { tail -n 30 "$build/build.log"; exit 1; }
 
-log="$build/seed_$seed.log"
-# shellcheck disable=SC2046
-"$build/obj/orbg_top_smoke_tb" +stimulus="$build/stimulus.hex" +expected="$build/expected.hex" $(cat "$build/counts.txt") \
-  +verilator+seed+"$seed" +verilator+rand+reset+2 > "$log" 2>&1 || true
-grep "^smoke\|watchdog\|%Error" "$log" | head -n 20 || true
-if grep -q "^BENCH PASS" "$log" && ! grep -q "BENCH FAIL\|%Error" "$log"; then
-  echo "1 passed, 0 failed"
-else
-  echo "0 passed, 1 failed"
-  exit 1
-fi
+# the same vectors with full clock speed, then with each clock held outside reset: fabric_clk for 200
+# cycles while codewords stream in with results pending, core_clk for 600 cycles while column writes are
+# in progress; each stop prints what is in flight
+passed=0
+failed=0
+for run in plain stopped; do
+  log="$build/seed_${seed}_$run.log"
+  stops=()
+  if [ "$run" = stopped ]; then
+    stops=(+stop_core=250000 +stop_fabric=920000)
+  fi
+  # shellcheck disable=SC2046
+  "$build/obj/orbg_top_smoke_tb" +stimulus="$build/stimulus.hex" +expected="$build/expected.hex" $(cat "$build/counts.txt") \
+    "${stops[@]}" +verilator+seed+"$seed" +verilator+rand+reset+2 > "$log" 2>&1 || true
+  grep "^smoke\|^clocks\|watchdog\|%Error" "$log" | sed "s/^/$run: /" | head -n 20 || true
+  if grep -q "^BENCH PASS" "$log" && ! grep -q "BENCH FAIL\|%Error" "$log"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
