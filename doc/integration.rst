@@ -294,8 +294,11 @@ Clocks
 
 The block treats the two clocks as asynchronous and needs no phase relation
 between them, although both are multiples of the sample rate. Both clocks
-must run while either reset is asserted. In ``shift`` both are driven at
-100 MHz or slower.
+must run while either reset is asserted. Outside reset, either clock may be
+stopped and restarted at its rated period: the top's unit smoke bench holds
+``core_clk`` for 600 cycles during column writes and ``fabric_clk`` for 200
+cycles inside a codeword packet with results pending, and every result comes
+out as without the stops. In ``shift`` both are driven at 100 MHz or slower.
 
 Both clock pins stand at the middle of the west edge, on the axis of the
 spine (``orbg_top_pins.csv`` gives their positions). A pin there keeps its
@@ -368,13 +371,18 @@ with 10 fF, and the minimum external delay is 0 ps on every port.
      - 3,000 ps
    * - ``core_rst_n``, ``fabric_rst_n``
      - none
+     - 678 ps to every register, through the synchronizers' clears
      - 678 ps to the synchronizers
-     - 678 ps
 
 The streams get 900 ps because the partitions that drive and take them sit a
 partition away. Every stream input except ``m_axis_tready`` goes straight into
 a register. Every stream output comes from a register, and ``s_axis_tready``
-is also gated low by either reset. The span of clock-to-output over the
+is also gated low at once by ``fabric_rst_n``, which the partners share; the
+path from ``fabric_rst_n`` to ``s_axis_tready`` is false for that reason. The
+SDC times the assertion of each reset on through the synchronizers'
+clear-to-output arcs (``sta_preset_clear_arcs_enabled``, set at its head, which
+STA otherwise leaves at 0), so that its 678 ps bound every path from a reset
+port to a register. The span of clock-to-output over the
 outputs of each clock at every corner, with a load of 10 fF, is given in
 ``orbg_top_checks.txt``, and each output's in the timing models.
 
@@ -401,11 +409,18 @@ stream partners, so that a packet boundary is the same on both sides after it.
      - active low, asserted asynchronously, for at least 8,136 ps with both
        clocks running
 
+A core reset takes effect in the fabric domain at the first rising edge of
+``fabric_clk`` after ``core_rst_n`` is asserted, or at the second when the
+assertion falls less than 678 ps before the first, with edges as the fabric
+registers see them after the clock tree. ``s_axis_tready`` comes from a
+register, so it can still be high at that edge, and a beat taken there belongs
+to the packet that the reset cuts.
+
 The two resets may be released in either order. ``s_axis_tready`` stays low
 until both have been released and seen in the fabric domain. It rises on the
 third or fourth rising edge of ``fabric_clk`` after the later release when
-that is of the fabric reset, and within five fabric cycles when it is of the
-core reset. ``test_mode`` holds both internal resets inactive, so it must be 0
+that is of the fabric reset or when both are released at once, and within
+five fabric cycles when it is of the core reset. ``test_mode`` holds both internal resets inactive, so it must be 0
 in functional operation.
 
 A core reset alone loses the codewords in flight and returns the
@@ -438,6 +453,9 @@ Scan
      - 1
      - run both clocks at 100 MHz or slower, and hold ``scan_en`` and
        ``test_mode`` at 1 for the whole shift
+
+After a shift, both resets must be asserted for their minimum length, with
+both clocks at their functional periods, before functional operation.
 
 Every flip-flop is on a chain except those of the reset synchronizers, which
 ``test_mode`` bypasses. Chains never mix clocks and hold at most 1,200

@@ -151,8 +151,8 @@ A codeword packet with ``s_axis_tlast`` before beat 15, or without it on beat
 dropped up to the next ``s_axis_tlast``. A discarded codeword still uses up its
 codeword number.
 
-A codeword is decoded with the active code, and that code's n and the cap, as
-they stand when its first beat is parsed.
+A codeword is decoded with the active code, that code's n and written bit, and
+the cap, as they stand when its first beat is parsed.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -384,8 +384,9 @@ The outcome wherever two requests meet on one resource:
      - it takes effect whole or is lost whole, as given below the table, and
        a code packet can also be left cut
    * - fabric reset alone in mid result
-     - ``m_axis_tvalid`` falls, and the result and every result behind it are
-       lost
+     - ``m_axis_tvalid`` falls at the first rising edge of ``fabric_clk`` after
+       ``fabric_rst_n`` is asserted, and the result and every result behind it
+       are lost
    * - both resets together
      - everything in flight is lost and the configuration returns to its reset
        values
@@ -419,18 +420,23 @@ after its last beat, or once a result has arrived for a codeword sent after
 it. Otherwise the outcome is known only when such a result arrives, and a
 packet that must be in effect should be sent again after the reset.
 
-No port accepts a transfer while the logic behind it is in reset. A beat taken
-at the fabric edge at which a core reset takes effect belongs to the cut packet.
-``s_axis_tready`` rises on the third or fourth rising edge of ``fabric_clk``
-after the later of the two releases when that is of the fabric reset, and
-within five fabric cycles when it is of the core reset. Each reset must last at
+No port accepts a transfer while the logic behind it is in reset. A core reset
+takes effect in the fabric domain at the first rising edge of ``fabric_clk``
+after ``core_rst_n`` is asserted, or at the second when the assertion falls
+less than 678 ps before the first, with edges as the fabric registers see them
+after the clock tree. ``s_axis_tready`` comes from a register, so it can still
+be high at that edge, and a beat taken there belongs to the cut packet: a first
+beat there uses up a codeword number, and the rest of its packet is dropped up
+to ``s_axis_tlast``. ``s_axis_tready`` rises on the third or fourth rising edge
+of ``fabric_clk`` after the later of the two releases when that is of the
+fabric reset or when both are released at once, and within five fabric cycles
+when it is of the core reset. Each reset must last at
 least the minimum length derived in the specification under Resets, with both
 clocks running.
 
 ``m_axis_tvalid`` rises in the cycle in which the output register takes a
 result, so a result is never held there unseen. A core reset reaches the
-output side at the first rising edge of ``fabric_clk`` after ``core_rst_n`` is
-asserted, or at the second when the assertion falls close to the first. A
+output side at the fabric edge at which it takes effect, as given above. A
 result whose ``m_axis_tvalid`` is high after that edge is sent whole, and every
 earlier result that has not been presented by then is lost.
 

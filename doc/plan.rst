@@ -643,7 +643,8 @@ until every earlier codeword has finished its load, because the SRAMs are
 single-port and those codewords must see the old columns. The load in turn
 waits while a column write is in progress. The parser holds every header while
 column writes are in progress, so packets and codewords take effect in arrival
-order.
+order, and it takes the next column beat of a packet in the cycle of the last
+write of the one before, so a column beat takes 16 core cycles.
 
 The written bit of a code is cleared when the first column beat of its packet
 reaches the configuration, and set when the last read-modify-write of a
@@ -693,8 +694,11 @@ foreign domain has released, so the two resets can be released in either order.
      - fabric ends of both FIFOs, and the framer drops the rest of a cut packet
 
 The effect of each reset alone, as seen at the ports, is given in the interface
-specification. ``s_axis_tready`` is low while either domain is in reset as seen
-in the fabric domain, and it falls as soon as the synchronizer is cleared.
+specification. ``s_axis_tready`` comes from the framer's ready register, which
+clears at the first fabric edge at which either domain is seen in reset in the
+fabric domain, so the stream partner and the framer see the same handshake at
+every edge. The fabric reset, which the partner shares as ARESETn, also gates it
+low at once.
 
 Every reset must be asserted for at least (N + 2) periods of the slower clock,
 where N = 2 is the synchronizer depth, with both clocks running. That is
@@ -703,9 +707,11 @@ which must clear the fabric ends of both FIFOs before the core ends start to
 sample them again.
 
 * The fabric side takes the core reset at its first edge after the assertion,
-  or at its second when the first falls within the setup time of the path from
-  the freshly cleared synchronizer. The fabric ends are clear within
-  2 x 2,034 ps.
+  or at its second when the assertion falls less than 678 ps before the first.
+  The constraints bound every path from ``core_rst_n`` through the clear of the
+  core reset copy to a fabric register by 678 ps, setup included, and the
+  edges are those that the fabric registers see after the clock tree. The
+  fabric ends are clear within 2 x 2,034 ps.
 * The core's pointer synchronizers take their first sample at the (N + 1)-th
   core edge after the release, which can come N x 678 ps after it.
 * The reset must therefore last at least 2 x 2,034 - 2 x 678 = 2,712 ps. A
