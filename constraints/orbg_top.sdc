@@ -104,6 +104,21 @@ set reset_ports [get_ports {core_rst_n fabric_rst_n}]
 # after its assertion, or at the second when the assertion falls within 678 ps of the first.
 set ::sta_preset_clear_arcs_enabled 1
 set_max_delay -ignore_clock_latency 678 -from $reset_ports
+# In the core domain nothing depends on the edge at which an assertion arrives, and the paths through the
+# slot synchronizers' clears run the length of the spine into the tiles, so they get two core periods.
+proc reset_sync_outputs {clock} {
+  set found {}
+  foreach cell [all_registers -clock $clock] {
+    set name [get_full_name $cell]
+    if {[string match *_reset_sync.*_q* $name] || [string match *_reset_copy.*_q* $name]} {
+      foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        lappend found $pin
+      }
+    }
+  }
+  return $found
+}
+set_max_delay -ignore_clock_latency 1356 -from $reset_ports -through [reset_sync_outputs core_clk]
 # an asynchronous assertion has no hold requirement
 set_false_path -hold -from $reset_ports
 # fabric_rst_n is the ARESETn of both streams, so the partner is in reset from the same assertion and
