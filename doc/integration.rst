@@ -323,17 +323,17 @@ gives as ``clock_arrival_<clock>_func_<corner>_ns``.
      - Slow corner (ps)
      - Fast corner (ps)
    * - ``core_clk``
-     - 321.4 to 348.2
-     - 224.6 to 245.5
+     - 317.5 to 352.2
+     - 225.1 to 250.8
    * - ``fabric_clk``
-     - 266.7 to 279.2
-     - 175.3 to 186.8
+     - 230.5 to 239.7
+     - 153.6 to 164.6
 
 The clock tree arcs of ``orbg_top_slow.lib`` give the SoC's tree builder
-342 to 366 ps for ``core_clk`` and 258 to 281 ps for ``fabric_clk`` as their
-latest insertion, over the input slews of their tables (0 to 320 ps). The SRAM
-clock pins are clocked 3 to 9 ps before the mean of the top's flip-flops at
-both corners.
+345 to 370 ps for ``core_clk`` and 222 to 246 ps for ``fabric_clk`` as their
+latest insertion, over the input slews of their tables (0 to 319 ps). The SRAM
+clock pins are clocked from 5.3 ps before to 8.2 ps after the mean of the
+top's flip-flops, over both corners (release 1.3.1, run 015).
 
 Port budgets
 ~~~~~~~~~~~~

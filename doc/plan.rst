@@ -1021,6 +1021,13 @@ where the tile's own bench loads on about 2%, so the tile's own run
    * - top at sign-off, release 1.3
      - 48.79 mW
      - run 013, 2.95 nJ a codeword
+   * - one tile in the top, release 1.3.1
+     - 1.1659 mW
+     - 16 copies from 1.124 to 1.166 mW, run 015; the tile is release
+       1.3's, and the top's workload drives it a little differently
+   * - top at sign-off, release 1.3.1
+     - 49.81 mW
+     - run 015, 3.00 nJ a codeword over the workload's 5,680 core cycles
 
 The goal is a ``[[goal]]`` of the top's sign-off configuration. The tile's
 own figure, measured in the top, must not rise.

@@ -1,6 +1,94 @@
 Release notes
 =============
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 is commit 13a9513. It mends two faults of release 1.3's top RTL and lays the top out
+again; the tile is release 1.3's, byte for byte. Both levels give SIGNOFF PASS in ``--release`` runs at
+that commit, made in the working build (run 015). The SHA-256 of the GDS is ``948e9129...`` for the
+tile, as in release 1.3, and ``496fd766...`` for the top, in full in run 015.
+
+What changed and why:
+
+* ``s_axis_tready`` was gated low by the core reset copy as soon as it was cleared, between fabric
+  edges, while the framer decided on a transfer from its own register of the port. A stream partner
+  that sees the port through its wire delay could count a beat that the block did not take, so a
+  packet was lost or misframed and every later codeword number stood one below the partner's count
+  until a fabric reset. The port is now the framer's ready register for the core reset, cleared at the
+  first fabric edge at which the reset is seen, and a beat taken at that edge belongs to the cut
+  packet. The fabric reset, which the partner shares as ARESETn, still gates it low at once.
+* A column beat of a code packet took 17 core cycles, because the parser waited for the cycle after
+  the fourth write. It now takes the next beat in the cycle of the last write, so a beat takes 16
+  core cycles, as the interface specification gives.
+* The SDC times each reset's assertion through the reset synchronizers' clears, which STA leaves
+  untimed by default: 678 ps to every fabric register and to every synchronizer, and 1,356 ps through
+  the core domain's synchronizers. A core reset takes effect in the fabric domain at the first edge
+  after its assertion, or at the second when the assertion falls less than 678 ps before the first.
+  The hand-off's written SDCs carry the setting.
+* The documents state five rules that a reader had to guess at: when ``m_axis_tvalid`` falls at a
+  fabric reset, when ``s_axis_tready`` rises after both resets are released at once, that a codeword
+  takes its code's written bit with its n, what must follow a scan shift, and that either clock may
+  stop outside reset.
+
+Figures at a glance
+~~~~~~~~~~~~~~~~~~~
+
+All figures are from run 015 on the layouts of the release commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - ``orbg_tile``
+     - ``orbg_top``
+   * - sign-off verdict
+     - SIGNOFF PASS, ``--release``
+     - SIGNOFF PASS, ``--release``
+   * - setup slack, slow corner
+     - +54.6 ps
+     - +68.6 ps (flat +52.5 ps, the register-file read)
+   * - hold slack, fast corner
+     - +10.8 ps
+     - +13.8 ps (flat +10.7 ps)
+   * - power, workload at the typical corner
+     - 1.208 mW in its own run, 1.166 mW in the top
+     - 49.81 mW with 16 tiles at 1.166 mW (base 80.44 mW, goal 72.39 mW)
+   * - energy per codeword
+     -
+     - 3.00 nJ
+   * - static IR drop at sign-off
+     - 0.32%
+     - 1.06%
+   * - SLVT share of the routed cells
+     - 2.7%
+     - 8.9%
+   * - largest clock insertion, slow
+     - 139.0 ps
+     - 352.2 ps
+   * - mutants caught, all and control
+     - 30 of 30, 20 of 20
+     - 30 of 30, 19 of 20
+   * - SHA-256 of the GDS
+     - ``948e9129...``
+     - ``496fd766...``
+
+Known limits
+~~~~~~~~~~~~
+
+* A tile in the top counts at 1.1659 mW, where release 1.3 counted the same tile at 1.1610 mW: the
+  top's workload drives it a little differently, and the specification's rule that this figure must
+  not rise is missed by 0.4% against release 1.3, though it stays 38% under the base's 1.8916 mW.
+* The flip-flops that take a core reset's asynchronous assertion in the fabric domain can each resolve
+  it at either of two edges when it falls within a setup time of one; the bench cannot show this.
+* The release runs were made in the working build, not by ``make signoff`` on a clean checkout. CI's
+  clean build of the same layout files gave the same GDS.
+* The clock structure's margin between two placements (1.1 ps) comes from this layout, not from a
+  change to the tree.
+* Those of release 1.3, apart from the largest clock insertion, which is now under the 360 ps aimed
+  at.
+
 Release 1.3
 -----------
 
