@@ -371,8 +371,8 @@ with 10 fF, and the minimum external delay is 0 ps on every port.
      - 3,000 ps
    * - ``core_rst_n``, ``fabric_rst_n``
      - none
-     - 678 ps to the synchronizers and through their clears to every fabric
-       register, 1,356 ps through their clears to a core register
+     - 678 ps to the synchronizers and on through the clears of the fabric
+       domain's, 1,356 ps on through the clears of the core domain's
      - 678 ps to the synchronizers
 
 The streams get 900 ps because the partitions that drive and take them sit a
@@ -383,8 +383,8 @@ path from ``fabric_rst_n`` to ``s_axis_tready`` is false for that reason. The
 SDC times the assertion of each reset on through the synchronizers'
 clear-to-output arcs (``sta_preset_clear_arcs_enabled``, which STA otherwise
 leaves at 0, set in the SDC and at the head of each written one), so that every
-path from a reset port to a register has a bound: 678 ps into the fabric
-domain, and 1,356 ps through the core domain's synchronizers, where nothing
+path from a reset port to a register has a bound: 678 ps through the fabric
+domain's synchronizers, and 1,356 ps through the core domain's, where nothing
 depends on the edge at which an assertion arrives. The span of clock-to-output over the
 outputs of each clock at every corner, with a load of 10 fF, is given in
 ``orbg_top_checks.txt``, and each output's in the timing models.

@@ -22,8 +22,8 @@ What changed and why:
   the fourth write. It now takes the next beat in the cycle of the last write, so a beat takes 16
   core cycles, as the interface specification gives.
 * The SDC times each reset's assertion through the reset synchronizers' clears, which STA leaves
-  untimed by default: 678 ps to every fabric register and to every synchronizer, and 1,356 ps through
-  the core domain's synchronizers. A core reset takes effect in the fabric domain at the first edge
+  untimed by default: 678 ps to every synchronizer and on through the fabric domain's synchronizers,
+  and 1,356 ps on through the core domain's. A core reset takes effect in the fabric domain at the first edge
   after its assertion, or at the second when the assertion falls less than 678 ps before the first.
   The hand-off's written SDCs carry the setting.
 * The documents state five rules that a reader had to guess at: when ``m_axis_tvalid`` falls at a

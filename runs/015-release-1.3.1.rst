@@ -99,7 +99,7 @@ clears, which run the length of the spine into the tiles, at its 40 ps setup mar
 SLVT. That layout was not released.
 
 In the core domain nothing depends on the edge at which an assertion arrives, so the paths through the
-core domain's synchronizers now get 1,356 ps, and those into the fabric domain keep 678 ps. The second
+core domain's synchronizers now get 1,356 ps, and those through the fabric domain's keep 678 ps. The second
 layout has 5,708 SLVT cells after global route and after the ECO stage, and in the flow +60.5 ps of slow
 setup and +13.9 ps of fast hold after the ECO stage's hold repair. Its GDS has the SHA-256
 ``496fd766fe431d70aee62eae0331ea3c9d30b02b17f608a17fc9d4481e5d9ac7``.
