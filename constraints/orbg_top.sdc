@@ -100,8 +100,9 @@ set reset_ports [get_ports {core_rst_n fabric_rst_n}]
 # Both resets are asserted asynchronously and reach only the clear pins of the reset synchronizers,
 # whose release is resynchronized. The assertion is timed on through the synchronizers' clear-to-output
 # arcs, which STA leaves out by default, to every register that it reaches: one core period bounds each
-# such path, setup included. A core reset therefore takes effect in the fabric domain at the first edge
-# after its assertion, or at the second when the assertion falls within 678 ps of the first.
+# such path, setup included. In the fabric domain that register is the second flop of each synchronizer,
+# so either reset takes effect there at the first edge after its assertion, or at the second when the
+# assertion falls within 678 ps of the first, and the registers that it clears follow at the next edge.
 set ::sta_preset_clear_arcs_enabled 1
 set_max_delay -ignore_clock_latency 678 -from $reset_ports
 # In the core domain nothing depends on the edge at which an assertion arrives, and the paths through the
@@ -121,9 +122,6 @@ proc reset_sync_outputs {clock} {
 set_max_delay -ignore_clock_latency 1356 -from $reset_ports -through [reset_sync_outputs core_clk]
 # an asynchronous assertion has no hold requirement
 set_false_path -hold -from $reset_ports
-# fabric_rst_n is the ARESETn of both streams, so the partner is in reset from the same assertion and
-# takes no transfer: s_axis_tready, gated low by it at once, carries no handshake on this path.
-set_false_path -from [get_ports fabric_rst_n] -to [get_ports s_axis_tready]
 
 # clock domain crossings
 proc first_stage_inputs {clock} {

@@ -195,7 +195,9 @@ module orbg_egress (
     .empty       (entry_empty)
   );
 
-  assign entry_valid = ~entry_empty;
+  // The output stage takes no entry from the edge at which either reset is taken, when the fabric end
+  // still holds its old state, and the fabric end clears at the next edge.
+  assign entry_valid = ~entry_empty & fabric_read_rst_n;
 
   // output stage
   orbg_egress_output u_output (

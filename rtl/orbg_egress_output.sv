@@ -30,7 +30,10 @@ module orbg_egress_output (
   logic        beat_clk;
 
   // beat handshakes
-  assign beat_done = valid_q & m_axis_tready;
+  // A fabric reset hides the held result from the edge at which it is taken, and valid_q clears at the
+  // next edge.
+  assign m_axis_tvalid = valid_q & fabric_rst_n;
+  assign beat_done = m_axis_tvalid & m_axis_tready;
   assign last_done = beat_done & beat_q[1];
   assign take = entry_valid & (~valid_q | last_done);
   assign entry_pop = take;
@@ -78,6 +81,5 @@ module orbg_egress_output (
 
   assign m_axis_tdata = beat0_q;
   assign m_axis_tlast = beat_q[1];
-  assign m_axis_tvalid = valid_q;
 
 endmodule

@@ -26,13 +26,12 @@ module orbg_ingress_framer (
   logic [15:0] number_q;
   logic [4:0]  claimed;
 
+  // Both resets come from registers that take an assertion at a fabric edge, so tready moves only at
+  // fabric edges and the partner and the input register below see the same handshake at every edge.
+  // tready falls just after the edge that takes the assertion, and a beat taken at that edge belongs to
+  // the cut packet. ready_q and every register below clear at the next edge.
   assign in_reset = ~fabric_rst_n | ~fabric_core_rst_n;
-
-  // For the core reset, tready is ready_q itself, so the partner and the input register below see the
-  // same handshake at every edge: ready_q clears at the first edge at which the core reset copy is low,
-  // and a beat taken at that edge belongs to the cut packet. The fabric reset is the stream's ARESETn,
-  // shared with the partner, and gates tready low at once.
-  assign s_axis_tready = ready_q & fabric_rst_n;
+  assign s_axis_tready = ready_q & ~in_reset;
 
   // input register
   always_ff @(posedge fabric_clk) begin

@@ -41,7 +41,11 @@ module orbg_top #(
     .rst_n       (core_sync_rst_n)
   );
 
-  orbg_reset_sync u_fabric_reset_sync (
+  // Both resets reach the fabric domain through a synchronizer whose second flop takes the assertion at a
+  // fabric edge, so that every fabric register that a reset clears takes it at the next edge, together.
+  orbg_reset_sync #(
+    .ASYNC_ASSERT (1'b0)
+  ) u_fabric_reset_sync (
     .clk         (fabric_clk),
     .async_rst_n (fabric_rst_n),
     .d           (1'b1),
@@ -50,7 +54,9 @@ module orbg_top #(
   );
 
   // each copy is released only after the domain it follows has released
-  orbg_reset_sync u_core_reset_copy (
+  orbg_reset_sync #(
+    .ASYNC_ASSERT (1'b0)
+  ) u_core_reset_copy (
     .clk         (fabric_clk),
     .async_rst_n (core_rst_n),
     .d           (core_sync_rst_n),
