@@ -60,7 +60,9 @@ module orbg_front_tb;
     .rst_n       (core_rst_n)
   );
 
-  orbg_reset_sync u_fabric_sync (
+  orbg_reset_sync #(
+    .ASYNC_ASSERT (1'b0)
+  ) u_fabric_sync (
     .clk         (fabric_clk),
     .async_rst_n (fabric_rst_raw_n),
     .d           (1'b1),
@@ -68,7 +70,9 @@ module orbg_front_tb;
     .rst_n       (fabric_rst_n)
   );
 
-  orbg_reset_sync u_core_seen (
+  orbg_reset_sync #(
+    .ASYNC_ASSERT (1'b0)
+  ) u_core_seen (
     .clk         (fabric_clk),
     .async_rst_n (core_rst_raw_n),
     .d           (core_rst_n),
@@ -565,15 +569,11 @@ module orbg_front_tb;
     last_batch_cycle.delete();
   endtask
 
-  // tready must be low whenever either domain is in reset as seen in the fabric domain, except at the
-  // first fabric edge after a core reset's assertion, where the port register still holds its value
-  logic fabric_core_rst_edge_n = 1'b0;
-
+  // tready must be low at every fabric edge at which either reset register of the fabric domain is low
   always @(posedge fabric_clk) begin
-    if (checking && (!fabric_rst_n || !(fabric_core_rst_n || fabric_core_rst_edge_n)) && s_axis_tready) begin
+    if (checking && (!fabric_rst_n || !fabric_core_rst_n) && s_axis_tready) begin
       fail("s_axis_tready high during reset");
     end
-    fabric_core_rst_edge_n <= fabric_core_rst_n;
   end
 
   // generator stand-in: the last batch comes TEST_CYCLES after the start

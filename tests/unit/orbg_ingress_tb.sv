@@ -8,7 +8,7 @@
 // before the edge that offers a packet's tlast beat or its first beat. The bench checks that only
 // the cut packet is lost, that every other codeword reaches the parser whole, and that its codeword
 // number is the partner's count of first beats before it. It also checks that s_axis_tready moves
-// only at fabric edges unless the fabric reset (the stream's ARESETn) moves it.
+// only at fabric edges.
 //
 // The column case sends four code packets back to back at the line rate and checks that the parser
 // takes a column beat every 16 core cycles, so that a packet's 32 column beats take 512 core cycles
@@ -73,7 +73,9 @@ module orbg_ingress_tb;
     .rst_n       (core_sync_rst_n)
   );
 
-  orbg_reset_sync u_fabric_reset_sync (
+  orbg_reset_sync #(
+    .ASYNC_ASSERT (1'b0)
+  ) u_fabric_reset_sync (
     .clk         (fabric_clk),
     .async_rst_n (fabric_rst_raw_n),
     .d           (1'b1),
@@ -81,7 +83,9 @@ module orbg_ingress_tb;
     .rst_n       (fabric_sync_rst_n)
   );
 
-  orbg_reset_sync u_core_reset_copy (
+  orbg_reset_sync #(
+    .ASYNC_ASSERT (1'b0)
+  ) u_core_reset_copy (
     .clk         (fabric_clk),
     .async_rst_n (core_rst_raw_n),
     .d           (core_sync_rst_n),
@@ -272,11 +276,11 @@ module orbg_ingress_tb;
     return 1'b0;
   endfunction
 
-  // tready moves at a fabric edge, or at once with the fabric reset
+  // tready moves only at fabric edges
   bit checking = 1'b0;
 
   always @(s_axis_tready) begin
-    if (checking && fabric_sync_rst_n && $time != fabric_edge_time) begin
+    if (checking && $time != fabric_edge_time) begin
       checks++;
       fail($sformatf("s_axis_tready moved to %0b between fabric edges", s_axis_tready));
     end

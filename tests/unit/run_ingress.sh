@@ -1,6 +1,6 @@
 #!/bin/bash
 # usage: tests/unit/run_ingress.sh [seed ...]
-# RTL_DIR=path builds the bench on another copy of the RTL, such as an earlier release's
+# RTL_DIR=path builds the bench on another copy of the RTL whose reset synchronizer takes ASYNC_ASSERT
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
