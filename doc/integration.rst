@@ -371,21 +371,20 @@ with 10 fF, and the minimum external delay is 0 ps on every port.
      - 3,000 ps
    * - ``core_rst_n``, ``fabric_rst_n``
      - none
-     - 678 ps to the synchronizers and on through the clears of the fabric
+     - 678 ps to the synchronizers and on to the second flop of the fabric
        domain's, 1,356 ps on through the clears of the core domain's
      - 678 ps to the synchronizers
 
 The streams get 900 ps because the partitions that drive and take them sit a
 partition away. Every stream input except ``m_axis_tready`` goes straight into
 a register. Every stream output comes from a register, and ``s_axis_tready``
-is also gated low at once by ``fabric_rst_n``, which the partners share; the
-path from ``fabric_rst_n`` to ``s_axis_tready`` is false for that reason. The
-SDC times the assertion of each reset on through the synchronizers'
+and ``m_axis_tvalid`` are also gated by the fabric domain's reset registers.
+The SDC times the assertion of each reset on through the synchronizers'
 clear-to-output arcs (``sta_preset_clear_arcs_enabled``, which STA otherwise
 leaves at 0, set in the SDC and at the head of each written one), so that every
-path from a reset port to a register has a bound: 678 ps through the fabric
-domain's synchronizers, and 1,356 ps through the core domain's, where nothing
-depends on the edge at which an assertion arrives. The span of clock-to-output over the
+path from a reset port to a register has a bound: 678 ps to the second flop of
+the fabric domain's synchronizers, and 1,356 ps through the core domain's,
+where nothing depends on the edge at which an assertion arrives. The span of clock-to-output over the
 outputs of each clock at every corner, with a load of 10 fF, is given in
 ``orbg_top_checks.txt``, and each output's in the timing models.
 
@@ -412,12 +411,12 @@ stream partners, so that a packet boundary is the same on both sides after it.
      - active low, asserted asynchronously, for at least 8,136 ps with both
        clocks running
 
-A core reset takes effect in the fabric domain at the first rising edge of
-``fabric_clk`` after ``core_rst_n`` is asserted, or at the second when the
-assertion falls less than 678 ps before the first, with edges as the fabric
-registers see them after the clock tree. ``s_axis_tready`` comes from a
-register, so it can still be high at that edge, and a beat taken there belongs
-to the packet that the reset cuts.
+Either reset takes effect in the fabric domain at the first rising edge of
+``fabric_clk`` after it is asserted, or at the second when the assertion falls
+less than 678 ps before the first, with edges as the fabric registers see them
+after the clock tree. ``s_axis_tready`` comes from registers, so it can still
+be high at that edge, and a beat taken there belongs to the packet that the
+reset cuts.
 
 The two resets may be released in either order. ``s_axis_tready`` stays low
 until both have been released and seen in the fabric domain. It rises on the

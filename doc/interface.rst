@@ -385,8 +385,9 @@ The outcome wherever two requests meet on one resource:
        a code packet can also be left cut
    * - fabric reset alone in mid result
      - ``m_axis_tvalid`` falls at the first rising edge of ``fabric_clk`` after
-       ``fabric_rst_n`` is asserted, and the result and every result behind it
-       are lost
+       ``fabric_rst_n`` is asserted, or at the second when the assertion falls
+       less than 678 ps before the first, and the result and every result
+       behind it are lost
    * - both resets together
      - everything in flight is lost and the configuration returns to its reset
        values
@@ -420,14 +421,14 @@ after its last beat, or once a result has arrived for a codeword sent after
 it. Otherwise the outcome is known only when such a result arrives, and a
 packet that must be in effect should be sent again after the reset.
 
-No port accepts a transfer while the logic behind it is in reset. A core reset
+No port accepts a transfer while the logic behind it is in reset. Either reset
 takes effect in the fabric domain at the first rising edge of ``fabric_clk``
-after ``core_rst_n`` is asserted, or at the second when the assertion falls
-less than 678 ps before the first, with edges as the fabric registers see them
-after the clock tree. ``s_axis_tready`` comes from a register, so it can still
-be high at that edge, and a beat taken there belongs to the cut packet: a first
-beat there uses up a codeword number, and the rest of its packet is dropped up
-to ``s_axis_tlast``. ``s_axis_tready`` rises on the third or fourth rising edge
+after it is asserted, or at the second when the assertion falls less than
+678 ps before the first, with edges as the fabric registers see them after the
+clock tree. ``s_axis_tready`` comes from registers, so it can still be high at
+that edge, and a beat taken there belongs to the cut packet. After a core reset
+alone, a first beat there uses up a codeword number, and the rest of its packet
+is dropped up to ``s_axis_tlast``. ``s_axis_tready`` rises on the third or fourth rising edge
 of ``fabric_clk`` after the later of the two releases when that is of the
 fabric reset or when both are released at once, and within five fabric cycles
 when it is of the core reset. Each reset must last at

@@ -667,9 +667,24 @@ through a two-flop synchronizer (``orbg_reset_sync``) in its own domain. Every
 other flip-flop is reset synchronously from a synchronized reset. Each reset
 also reaches the other domain through a second synchronizer, whose asynchronous
 clear is the raw foreign reset and whose data input is the foreign domain's
-synchronized reset. That copy is asserted at once and released only after the
-foreign domain has released, so the two resets can be released in either order.
-``test_mode`` holds every internal reset inactive.
+synchronized reset. That copy is released only after the foreign domain has
+released, so the two resets can be released in either order. ``test_mode``
+holds every internal reset inactive.
+
+In the core domain both synchronizers clear their output at once with the
+assertion. In the fabric domain the second flop of both (the fabric reset and
+the core reset copy) has no asynchronous clear and takes the assertion at a
+fabric edge, the first after it or the second when it falls less than 678 ps
+before the first. Every fabric register that a reset clears takes it from
+these registers at the next edge, so the bits of a Gray pointer, the two ends
+of a pointer's synchronizer and the output stage's view of the result FIFO all
+clear together. Had each flip-flop taken the asynchronous assertion itself,
+each could take it at its own edge, and the egress output stage could take a
+stale entry in between. From the edge that takes the assertion,
+``s_axis_tready`` is low and the output stage takes no entry from the result
+FIFO, because the reset registers gate both, and a fabric reset also gates
+``m_axis_tvalid`` low. The result held in the output register at a core reset
+alone is therefore sent whole, and every queued result is lost.
 
 .. list-table::
    :header-rows: 1
@@ -694,11 +709,7 @@ foreign domain has released, so the two resets can be released in either order.
      - fabric ends of both FIFOs, and the framer drops the rest of a cut packet
 
 The effect of each reset alone, as seen at the ports, is given in the interface
-specification. ``s_axis_tready`` comes from the framer's ready register, which
-clears at the first fabric edge at which either domain is seen in reset in the
-fabric domain, so the stream partner and the framer see the same handshake at
-every edge. The fabric reset, which the partner shares as ARESETn, also gates it
-low at once.
+specification.
 
 Every reset must be asserted for at least (N + 2) periods of the slower clock,
 where N = 2 is the synchronizer depth, with both clocks running. That is
@@ -709,25 +720,34 @@ sample them again.
 * The fabric side takes the core reset at its first edge after the assertion,
   or at its second when the assertion falls less than 678 ps before the first.
   The constraints bound every path from ``core_rst_n`` through the clear of the
-  core reset copy to a fabric register by 678 ps, setup included, and the
-  edges are those that the fabric registers see after the clock tree. The
-  fabric ends are clear within 2 x 2,034 ps.
+  core reset copy to its second flop by 678 ps, setup included, and the edges
+  are those that the fabric registers see after the clock tree. The fabric ends
+  clear at the next edge, within 3 x 2,034 ps of the assertion.
 * The core's pointer synchronizers take their first sample at the (N + 1)-th
   core edge after the release, which can come N x 678 ps after it.
-* The reset must therefore last at least 2 x 2,034 - 2 x 678 = 2,712 ps. A
+* The reset must therefore last at least 3 x 2,034 - 2 x 678 = 4,746 ps. A
   shorter one can leave a stale Gray pointer that the core reads as data.
 
-The specified minimum covers this bound by more than two fabric periods. A
-fabric reset alone needs less, because the core side clears within two core
-edges and the fabric side releases last, but the same minimum applies to it.
+The specified minimum covers this bound by 3,390 ps, more than a fabric
+period. A fabric reset alone needs less, because the core side clears within
+two core edges and the fabric side releases last, but the same minimum applies
+to it. At a fabric reset alone the core ends of both FIFOs keep running until
+the pipeline reset reaches them, while the fabric ends clear. The fabric ends
+clear more than 2,034 ps after the assertion, and the pipeline reset's
+synchronizers take it within 1,356 ps, so the core ends' pointer synchronizers
+see a cleared pointer no earlier than the pipeline reset's synchronizers see the
+request. Two edges later the pipeline reset holds the core ends, at the edge
+at which they would first act on that pointer.
 The core pipeline is held in reset for at least two core edges after either
 reset, and every spine slot and tile takes the pipeline reset directly, without
 a pipeline register, so no further length is needed.
 
 Each spine column c has a synchronizer of its own (``gen_slot[c].u_reset_sync``)
 for its slot and the tiles 2c and 2c+1. Its inputs are those of the test and
-load synchronizers, so it is asserted and released in the same cycles as the
-generator's and the column store's resets. No register is cleared by a slot
+load synchronizers, so it is released in the same cycle as the generator's and
+the column store's resets. It is asserted in the same cycle too, or a cycle
+apart when a fabric reset's request reaches the synchronizers within a setup
+time of an edge, since each samples the request itself. No register is cleared by a slot
 reset alone. Every register that it clears is a valid or hit bit on a chain
 that starts at the generator's ``gen_valid`` or the column store's
 ``ld_valid``, which their own synchronizers clear. While the pipeline reset is
