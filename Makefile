@@ -286,11 +286,12 @@ $(DIR)/8_route.odb: $(DIR)/8_route.inputs
 
 # timing repair on the extracted layout, with a route of the touched nets only
 # The stage leaves no database when a violation remains, so that the final stage cannot run on it.
-ECO_SETTINGS := ECO_HOLD_BUFFER ECO_HOLD_SETUP_RESERVE ECO_ROUTE_TRIES ECO_LISTED_CELLS
+ECO_SETTINGS := ECO_HOLD_BUFFER ECO_HOLD_SETUP_RESERVE ECO_ROUTE_TRIES ECO_LISTED_CELLS ECO_MACRO_CLOCK_BOUND
 ECO_ENV = $(foreach name,$(ECO_SETTINGS),$(name)='$($(name))')
 
 $(DIR)/8_eco.inputs: $(DIR)/8_route.odb FORCE
-	$(call stamp,$< flow/eco.tcl $(CORNER_INPUTS),$(CORNER_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_ITERATIONS $(ECO_SETTINGS))
+	$(call stamp,$< flow/eco.tcl $(CORNER_INPUTS),$(CORNER_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_ITERATIONS $(ECO_SETTINGS) \
+	  CTS_DETACHED_MACROS CTS_DETACHED_PIN CTS_MACRO_BUFFER CTS_MACRO_OFFSET)
 
 $(DIR)/8_eco.odb: $(DIR)/8_eco.inputs
 	rm -f $@

@@ -104,6 +104,100 @@ set pins_before [net_pins]
 # Each repair runs only where its margin is missed at some corner, because the hold repair also pads
 # endpoints that meet the margin narrowly, and would change a tile that needs no repair.
 global_route -start_incremental
+
+# macro clock drivers sized again on the extracted wires
+# The tree step sizes each macro's clock driver on placement estimates, and the routed wires moved one
+# SRAM's clock pin by up to 8 ps against the registers' mean. A driver whose larger miss at the two
+# corners exceeds ECO_MACRO_CLOCK_BOUND takes the size of CTS_MACRO_BUFFER that misses least, read on the
+# extracted wires of the nets as they are.
+proc corner_arrival {pin clock corner} {
+  with_output_to_variable report { report_arrival -scene $corner $pin }
+  if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $report line early late]} {
+    return ""
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+proc macro_miss {pin clock aim} {
+  set miss 0.0
+  set reached {}
+  foreach corner $::env(CORNERS) {
+    set arrival [corner_arrival $pin $clock $corner]
+    if {$arrival eq ""} {
+      fail "no rising arrival of $clock at [get_full_name $pin] at the $corner corner"
+    }
+    lappend reached [format %.1f [expr {$arrival - [dict get $aim $corner]}]]
+    set miss [expr {max($miss, abs($arrival - [dict get $aim $corner]))}]
+  }
+  return [list $miss $reached]
+}
+
+if {$::env(CTS_DETACHED_MACROS) ne ""} {
+  set aims {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::env(CTS_DETACHED_MACROS)} continue
+    set macro_pin [get_pins [$inst getName]/$::env(CTS_DETACHED_PIN)]
+    set driver ""
+    foreach iterm [[[$inst findITerm $::env(CTS_DETACHED_PIN)] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || [[$driver getMaster] getName] ni $::env(CTS_MACRO_BUFFER)} {
+      fail "the clock driver of [get_full_name $macro_pin] is none of CTS_MACRO_BUFFER"
+    }
+
+    # the registers' mean arrival on the macro's clock, at each corner
+    set clock ""
+    foreach candidate [all_clocks] {
+      if {[corner_arrival $macro_pin [get_name $candidate] [lindex $::env(CORNERS) 0]] ne ""} {
+        set clock [get_name $candidate]
+      }
+    }
+    if {$clock eq ""} {
+      fail "no clock reaches [get_full_name $macro_pin]"
+    }
+    if {![dict exists $aims $clock]} {
+      set registers {}
+      foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        if {[string match *DF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+          lappend registers $pin
+        }
+      }
+      foreach corner $::env(CORNERS) {
+        set total 0.0
+        foreach pin $registers {
+          set total [expr {$total + [corner_arrival $pin $clock $corner]}]
+        }
+        dict set aims $clock $corner [expr {$total / [llength $registers] + $::env(CTS_MACRO_OFFSET)}]
+      }
+    }
+    set aim [dict get $aims $clock]
+
+    lassign [macro_miss $macro_pin $clock $aim] miss reached
+    set kept [[$driver getMaster] getName]
+    if {$miss <= $::env(ECO_MACRO_CLOCK_BOUND)} {
+      puts [format "eco: macro clock %s at %s ps from the aim, within %s ps, %s kept" [get_full_name $macro_pin] \
+        $reached $::env(ECO_MACRO_CLOCK_BOUND) $kept]
+      continue
+    }
+    set kept_reached $reached
+    set chosen $kept
+    set chosen_miss $miss
+    set chosen_reached $reached
+    foreach cell $::env(CTS_MACRO_BUFFER) {
+      $driver swapMaster [[ord::get_db] findMaster $cell]
+      lassign [macro_miss $macro_pin $clock $aim] miss reached
+      if {$miss < $chosen_miss} {
+        set chosen $cell
+        set chosen_miss $miss
+        set chosen_reached $reached
+      }
+    }
+    $driver swapMaster [[ord::get_db] findMaster $chosen]
+    puts [format "eco: macro clock %s at %s ps from the aim with %s, %s ps with %s" [get_full_name $macro_pin] \
+      $kept_reached $kept $chosen_reached $chosen]
+  }
+}
+
 repair_design
 if {[missed setup $::env(SETUP_MARGIN)]} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)

@@ -102,6 +102,9 @@ ECO_HOLD_SETUP_RESERVE := 40
 ECO_ROUTE_TRIES := 3
 # The report names at most this many cells of each kind of change.
 ECO_LISTED_CELLS := 40
+# An SRAM's clock gate is sized again on the routed wires where its pin misses the registers' mean by more
+# than this at either corner, which keeps the routed pins well within the 10 ps that the README aims at.
+ECO_MACRO_CLOCK_BOUND := 6
 
 # final layout
 IMAGE_WIDTH := 640
