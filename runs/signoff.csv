@@ -12,20 +12,20 @@ orbg_tile,synth_cells,9350
 orbg_tile,timed_endpoints,9650
 orbg_tile,wire_length_um,100683
 orbg_top,bench_cycles_per_codeword,48
-orbg_top,cell_area_um2,9259.67
+orbg_top,cell_area_um2,9260.71
 orbg_top,core_area_um2,59988.4
 orbg_top,die_area_um2,125344
 orbg_top,excepted_endpoints,2483
 orbg_top,exceptions,19
-orbg_top,hold_slack_ns,0.011425
+orbg_top,hold_slack_ns,0.01196
 orbg_top,max_delays_ns,2.034
 orbg_top,multicycles,5
 orbg_top,period_ns,0.678
-orbg_top,power_mw,48.5066
-orbg_top,setup_slack_ns,0.058535
+orbg_top,power_mw,48.507
+orbg_top,setup_slack_ns,0.058542
 orbg_top,synth_cells,36598
 orbg_top,timed_endpoints,50400
-orbg_top,wire_length_um,709705
+orbg_top,wire_length_um,709736
 orbg_top_eco,bench_cycles_per_codeword,48
 orbg_top_eco,cell_area_um2,9429.6
 orbg_top_eco,core_area_um2,59988.4
