@@ -323,17 +323,17 @@ gives as ``clock_arrival_<clock>_func_<corner>_ns``.
      - Slow corner (ps)
      - Fast corner (ps)
    * - ``core_clk``
-     - 317.5 to 352.2
-     - 225.1 to 250.8
+     - 317.7 to 356.7
+     - 222.0 to 249.8
    * - ``fabric_clk``
-     - 230.5 to 239.7
-     - 153.6 to 164.6
+     - 228.0 to 239.8
+     - 149.8 to 159.2
 
 The clock tree arcs of ``orbg_top_slow.lib`` give the SoC's tree builder
-345 to 370 ps for ``core_clk`` and 222 to 246 ps for ``fabric_clk`` as their
+349 to 373 ps for ``core_clk`` and 227 to 251 ps for ``fabric_clk`` as their
 latest insertion, over the input slews of their tables (0 to 319 ps). The SRAM
-clock pins are clocked from 5.3 ps before to 8.2 ps after the mean of the
-top's flip-flops, over both corners (release 1.3.1, run 015).
+clock pins are clocked from 7.2 ps before to 6.0 ps after the mean of the
+top's flip-flops, over both corners (release 1.3.2, run 016).
 
 Port budgets
 ~~~~~~~~~~~~

@@ -1048,6 +1048,12 @@ where the tile's own bench loads on about 2%, so the tile's own run
    * - top at sign-off, release 1.3.1
      - 49.81 mW
      - run 015, 3.00 nJ a codeword over the workload's 5,680 core cycles
+   * - one tile in the top, release 1.3.2
+     - 1.1659 mW
+     - 16 copies from 1.124 to 1.166 mW, run 016
+   * - top at sign-off, release 1.3.2
+     - 48.51 mW
+     - run 016, 2.92 nJ a codeword over the workload's 5,680 core cycles
 
 The goal is a ``[[goal]]`` of the top's sign-off configuration. The tile's
 own figure, measured in the top, must not rise.
@@ -1210,7 +1216,11 @@ gate with the other gates in place, since a gate hung later on the same net
 delays the earlier ones. A step of the local tree is 20 to 30 ps, and the
 pin's 25 fF makes the driver's delay depend on its cell, so a fixed driver on
 the nearest net missed the mean by up to 20 ps, and the path of the nearest
-leaf alone left one pin 11 ps late. The
+leaf alone left one pin 11 ps late. Routing still moves a pin by up to 8 ps
+against the estimate, so the ECO stage reads each SRAM pin again on the
+extracted wires, and where it misses the mean by more than 6 ps at either
+corner it tries the same sizes of the gate in place and keeps the one that
+misses least. The
 H-tree gives every column the same cells and the same wire lengths, so the
 columns are balanced by construction. ``fabric_clk`` keeps a tree of the tree
 builder's own.

@@ -1,6 +1,103 @@
 Release notes
 =============
 
+Release 1.3.2
+-------------
+
+Release 1.3.2 is commit 2d76f22. It mends a fault of release 1.3.1's top RTL in the way the fabric
+domain takes a reset, and lays the top out again; the tile is release 1.3's, byte for byte. Both levels
+give SIGNOFF PASS in ``--release`` runs made in the working build (run 016): the top's at that commit,
+and the tile's at 83116de, after which no commit changes a file that the tile's configuration reads.
+The SHA-256 of the GDS is ``948e9129...`` for the tile, as in release 1.3, and ``a1183c72...`` for the
+top, in full in run 016.
+
+What changed and why:
+
+* The fabric reset synchronizer and the core reset copy cleared their outputs as soon as a reset was
+  asserted, and every fabric register that they clear took that asynchronous level as a synchronous
+  reset, each flip-flop at an edge of its own. A core reset that fell shortly before a fabric edge
+  could clear the result FIFO's read pointer and its write-pointer synchronizer at different edges, and
+  the output stage, which a core reset does not clear, then took an entry in between and sent a result
+  that must not leave: one already sent, one that was queued and so lost, or an entry never written.
+  The second flop of both synchronizers now takes the assertion at a fabric edge, the first after it or
+  the second when it falls less than 678 ps before the first, and every fabric register that a reset
+  clears takes it from there at the next edge, so they all clear together. ``s_axis_tready`` and the
+  output stage's take are gated from the edge that takes the assertion, and so is ``m_axis_tvalid`` at
+  a fabric reset. The same change keeps the core ends of both FIFOs from reading a partly cleared Gray
+  pointer at a fabric reset alone.
+* ``s_axis_tready`` is no longer gated low at once by ``fabric_rst_n``; it falls at the edge at which
+  the fabric domain takes the reset, as for a core reset. The false path from ``fabric_rst_n`` to
+  ``s_axis_tready`` went with that gating.
+* The interface specification now gives the edge at which ``m_axis_tvalid`` falls at a fabric reset:
+  the first after the assertion, or the second when the assertion falls less than 678 ps before the
+  first.
+* The flow's ECO stage sizes each SRAM's clock gate again on the extracted wires where its pin misses
+  the mean of the top's flip-flops by more than 6 ps. Routing had left one SRAM's clock pin 11.5 ps
+  early at the fast corner.
+
+Figures at a glance
+~~~~~~~~~~~~~~~~~~~
+
+All figures are from run 016 on the layouts of the release commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - ``orbg_tile``
+     - ``orbg_top``
+   * - sign-off verdict
+     - SIGNOFF PASS, ``--release``
+     - SIGNOFF PASS, ``--release``
+   * - setup slack, slow corner
+     - +54.6 ps
+     - +58.5 ps (flat +52.5 ps, the register-file read)
+   * - hold slack, fast corner
+     - +10.8 ps
+     - +12.0 ps (flat +9.4 ps)
+   * - power, workload at the typical corner
+     - 1.208 mW in its own run, 1.166 mW in the top
+     - 48.51 mW with 16 tiles at 1.166 mW (base 80.44 mW, goal 72.39 mW)
+   * - energy per codeword
+     -
+     - 2.92 nJ
+   * - static IR drop at sign-off
+     - 0.32%
+     - 1.08%
+   * - SLVT share of the routed cells
+     - 2.7%
+     - 7.9%
+   * - largest clock insertion, slow
+     - 139.0 ps
+     - 356.7 ps
+   * - mutants caught, all and control
+     - 30 of 30, 20 of 20
+     - 30 of 30, 19 of 20
+   * - SHA-256 of the GDS
+     - ``948e9129...``
+     - ``a1183c72...``
+
+Known limits
+~~~~~~~~~~~~
+
+* A tile in the top counts at 1.1659 mW, where release 1.3 counted the same tile at 1.1610 mW: the
+  top's workload drives it a little differently, and the specification's rule that this figure must
+  not rise is missed by 0.4% against release 1.3, though it stays 38% under the base's 1.8916 mW.
+* Each reset is taken in the fabric domain by one flip-flop, the second of its synchronizer. An
+  assertion within that flip-flop's setup window can resolve at either of the two edges that the
+  interface specification allows, and can leave it metastable for part of a fabric period before the
+  registers that it clears take it at the next edge. No bench shows that window: the unit bench of
+  the reset edge copies late values into a second copy of the top instead.
+* The top testbench's stream checks are off while ``fabric_rst_n`` is asserted, so no bench checks
+  the edge at which ``m_axis_tvalid`` falls at a fabric reset, and only the ingress unit bench checks
+  ``s_axis_tready`` there.
+* The release runs were made in the working build, not by ``make signoff`` on a clean checkout. CI's
+  clean build of the release commit gave the same GDS for both levels.
+* The clock structure's margin between two placements (1.6 ps) comes from this layout, not from a
+  change to the tree.
+* Those of release 1.3, apart from the largest clock insertion, which is under the 360 ps aimed at.
+
 Release 1.3.1
 -------------
 

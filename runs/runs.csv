@@ -45,3 +45,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,utilization_pc
 012,orbg_top,signoff,69.2,0.0,13.5,0,0,63493,65710,52,9.0,012-release-1.3-base.rst
 015,orbg_top,eco,60.3,0.0,13.9,0,0,63453,64352,52,8.9,015-release-1.3.1.rst
 015,orbg_top,signoff,68.6,0.0,13.8,0,0,63453,64352,52,8.9,015-release-1.3.1.rst
+016,orbg_top,eco,47.2,0.0,12.0,0,0,63495,65546,52,7.9,016-release-1.3.2.rst
+016,orbg_top,signoff,58.5,0.0,12.0,0,0,63495,65546,52,7.9,016-release-1.3.2.rst
