@@ -116,7 +116,9 @@ top's, and after the record is committed, with `--release` on both in the same o
 SIGNOFF_ARGS=--release` on a clean checkout gives both release runs and every project check in one
 build. The drop split
 that a release run's faults check calls simulates its own workload activity, so nothing is run by
-hand between them.
+hand between them. The faults check plants each fault in a copy of the project, and when the project
+with its build is over 3 GB the copy lacks the built files over 1 MB, so scratch builds belong outside
+build/ during a release run (run 016).
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, KLayout,
 Verilator, Python 3 and the machine's sign-off command, `signoff`, which is the project's
