@@ -459,11 +459,12 @@ Scan
 After a shift, both resets must be asserted for their minimum length, with
 both clocks at their functional periods, before functional operation.
 
-Every flip-flop is on a chain except those of the reset synchronizers, which
-``test_mode`` bypasses. Chains never mix clocks and hold at most 1,200
-flip-flops. At 16 tiles the block has 65 chains on ``scan_in[64:0]`` and
-``scan_out[64:0]``. ``scan_in`` is on the west edge and ``scan_out`` on the east
-edge.
+Every flip-flop is on a chain except the reset synchronizers' flops with an
+asynchronous clear (both flops of each core-domain synchronizer and the first
+flop of the two fabric-domain ones), which ``test_mode`` bypasses. Chains never
+mix clocks and hold at most 1,200 flip-flops. At 16 tiles the block has 65
+chains on ``scan_in[64:0]`` and ``scan_out[64:0]``. ``scan_in`` is on the west
+edge and ``scan_out`` on the east edge.
 
 .. list-table::
    :header-rows: 1
@@ -484,7 +485,7 @@ edge.
    * - 64
      - the top's fabric chain
      - ``fabric_clk``
-     - 933
+     - 935
 
 The chain lengths are those that the floorplan and scan check reports on the
 placed design of each level, and the scan shift simulation moves a pattern

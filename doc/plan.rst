@@ -1349,13 +1349,15 @@ top, and are estimates until the top is placed with its real units.
 Scan
 ----
 
-Every flip-flop except those of the reset synchronizers is a scan flip-flop.
-Chains never mix clocks and hold at most 1,200 flip-flops. A tile holds 2,393
-flip-flops in three chains (``TILE_CHAINS``), which are brought straight to top
-ports, chain j of tile t on scan port 3t + j. The top adds 16 core chains and
-one fabric chain, stitched by location after placement, with the fabric chain on
-the highest scan port. A synchronizer's first stage is stitched right before
-its second stage, so that no chain ends on one.
+Every flip-flop is on a chain except the reset synchronizers' flops with an
+asynchronous clear (both flops of each core-domain synchronizer and the first
+flop of the two fabric-domain ones), which ``test_mode`` bypasses. Chains never
+mix clocks and hold at most 1,200 flip-flops. A tile holds 2,393 flip-flops in
+three chains (``TILE_CHAINS``), which are brought straight to top ports, chain j
+of tile t on scan port 3t + j. The top adds 16 core chains and one fabric chain,
+stitched by location after placement, with the fabric chain on the highest scan
+port. A synchronizer's first stage is stitched right before its second stage, so
+that no chain ends on one.
 
 Spare cells
 -----------
